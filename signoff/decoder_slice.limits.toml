@@ -21,3 +21,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"           # fixed at RTL freeze: 117.072 x 87.75 um
+max = 10273.1

@@ -99,3 +99,8 @@ max = 3000
 [[goal]]
 figure = "bench_codeword_cycles"  # engine cycles per decoded codeword in a slice
 max = 31
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"           # fixed at RTL freeze: 434.16 x 443.88 um, the L-shaped core at 54%
+max = 192715
