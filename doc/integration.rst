@@ -8,7 +8,8 @@ from bumps over the block onto its M8 and M9 supply mesh, and reaches its
 signal pins on the west, south and east edges of the lower leg. These notes
 give what chip integration needs. Port timing is specified in Vouvray-FEC
 interface, section Top-level ports, and the floorplan in Top-level
-floorplan.
+floorplan. Figures of the top come from run top-route-09 and those of the
+slice from slice-route-07 (Runs), unless a section says otherwise.
 
 Outline and notch
 -----------------
@@ -21,6 +22,14 @@ beside it at x = 256.94. The block's DEF gives the bounding box as its die
 and marks the notch with a placement blockage and routing blockages on M1 to
 M9, which the block's own tools obey. A chip tool that places the section-overhead
 processor there needs the coordinates above.
+
+The top's LEF obstructs M1 to M9 over both legs and leaves the notch open,
+so chip wires can cross the block only in the notch. It has no overlap
+layer, so a placer that reads the size alone must be given the notch's
+coordinates. The block's rows start 2.16 um inside the outline, and no pin
+stands within 10 um of a die corner or of the notch. Each slice's LEF
+obstructs M1 to M6 over its whole outline, which is why only M7 carries the
+top's signals over the slice array.
 
 Supply and bumps
 ----------------
@@ -147,63 +156,286 @@ estimates, because the RAMs' views are placeholders. Any change to the mesh
 (pitch, offsets or the notch's edge) moves the straps, and the source points
 must then be written again.
 
-Clock pins
-----------
+Clocks
+------
 
-Clock pins are on M5 on the south edge and on M4 on the west edge.
-Positions are those of top-place-03. Only ``core_clk`` is fixed by the
-floorplan, and the others may move along their edge in later runs.
+Every clock enters on a pin of its own. The pins below are those of the
+finished top's LEF, and only ``core_clk`` is fixed by the floorplan. The
+LEF marks every pin, clock pins included, as ``USE SIGNAL``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 16 18 26
+   :widths: 12 22 14 16 20 16
 
    * - Clock
      - Pin
      - Period (func, shift)
      - Uncertainty (setup, hold)
+     - Mean arrival at the port registers, SS / TT / FF (ps)
      - Port budgets count from
    * - ``core_clk``
-     - south, x = 217.07 (middle)
+     - south, x = 217.07, M5
      - 1.000 ns, 10 ns
      - 30 ps, 10 ps
-     - mean arrival at the port registers
+     - 447.7 / 337.7 / 274.8
+     - the mean arrival
    * - ``rx_clk``
-     - west, y = 128.94
+     - west, y = 127.98, M4
      - 3.215 ns, 10 ns
      - 100 ps, 10 ps
+     - 191.0 / 145.0 / 119.3
      - the pin
    * - ``tx_clk``
-     - west, y = 125.29
+     - west, y = 119.24, M4
      - 3.215 ns, 10 ns
      - 100 ps, 10 ps
+     - 290.3 / 225.8 / 188.8
      - the pin
    * - ``reg_clk``
-     - south, x = 133.26
+     - south, x = 133.36, M5
      - 10 ns, 10 ns
      - 300 ps, 10 ps
-     - mean arrival at the port registers
+     - 143.8 / 109.3 / 89.8
+     - the mean arrival
 
-The four clocks are asynchronous to each other. Inside the block
-``core_clk`` runs on a trunk from the pin to nine regional gates (at most
-250 ps) and then on local trees, with an insertion delay of at most 595 ps
-to any flop at the slow corner. Because the pointer-processor and register
-budgets count from the mean arrival at the block's port registers, the chip
-must balance its ``core_clk`` and ``reg_clk`` trees against that arrival,
-not against the pin. The arrival comes from the clock report of the
-finished top, which does not exist yet. The plan's figure is about 500 ps
-for ``core_clk`` (Vouvray-FEC specification, section Clocks). The SerDes
-sends ``rx_clk`` with its data and takes ``tx_clk`` from the block, so those
+The four clocks are asynchronous to each other. The arrivals are those of
+sign-off's clock check on top-route-09. The spread of the port
+registers about the mean is at most 15.2 ps on ``core_clk`` and 5.5 ps on
+the other clocks at the slow corner. Because the pointer-processor and
+register budgets count from the mean arrival, the chip must balance its
+``core_clk`` and ``reg_clk`` trees to the pointer processor and the register
+host against these arrivals, not against the pins. The SerDes sends
+``rx_clk`` with its data and takes ``tx_clk`` from the block, so those
 budgets hold at the pins and need no balancing.
 
-Signal pins and routing layers
-------------------------------
+Clock entry and trunk
+~~~~~~~~~~~~~~~~~~~~~
 
-The SerDes pins are on the west edge of the lower leg, the pointer-processor
-pins on its east edge, and the register port, resets, clocks and scan pins on
-the south edge. Pins on the west and east edges are on M4 and those on the
-south edge are on M5. No pin stands within 10 um of a die corner or of the
-notch.
+``core_clk`` enters at the middle of the south edge. Its trunk starts at a
+buffer beside the pin, rises through the middle pair channel of the RAM
+block to the row channel, continues to the strip north of the RAM block,
+turns west to the vertical slice channel and ends at the centre of the slice
+array, where one buffer drives the four slice clock pins. A branch leaves
+the row channel east to the parity generator's gate, and the root of the
+top's own tree leaves from the same node. The trunk is built from
+``BUFx16f`` buffers at most 160 um apart and routed on M6 and M7 alone,
+with double width and spacing. The other clocks enter through a port buffer
+each and have local trees only. The project's clock report
+(``clock_report.txt`` in the hand-off) gives, at the slow corner with
+sign-off's derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - top-route-09
+     - Limit
+   * - Trunk arrival at the eight slice gates
+     - 236.3 ps (225.0 nominal)
+     - 250 ps
+   * - Trunk arrival at the parity gate
+     - 214.9 ps (204.7 nominal)
+     - 250 ps
+   * - Spread of the nine gates
+     - 21.4 ps
+     - 30 ps
+   * - Insertion to any ``core_clk`` register
+     - 496.0 ps
+     - 595 ps
+   * - Skew within a slice
+     - 40.4 ps
+     - 80 ps
+   * - Skew across the block
+     - 94.6 ps
+     - 100 ps
+   * - Insertion and skew of ``rx_clk``
+     - 211.4 ps, 27.6 ps
+     -
+   * - Insertion and skew of ``tx_clk``
+     - 317.9 ps, 30.5 ps
+     -
+   * - Insertion and skew of ``reg_clk``
+     - 155.6 ps, 15.1 ps
+     -
+
+Slice gate enable
+~~~~~~~~~~~~~~~~~
+
+Each slice's bank gate takes ``slice_enable`` from its pin with no logic on
+the way. The slice is timed with ``slice_enable`` arriving from 150 ps to
+750 ps after the ``core_clk`` edge at the slice's own clock pin, in the
+functional mode. The minimum stands in for the slice model's hold check at
+the gate and must hold at both corners. The maximum is the slice model's
+setup budget. In the top the enable is launched by a register of the top's
+own tree, whose clock arrives later than the slice pins', so the enable is
+late enough with margin, and the margin is smallest at the fast corner.
+
+Flat timing of top-route-09 (``make flat-slice-enable``, routed netlists and
+extracted parasitics of both levels, sign-off derates, less the common-path
+derate pessimism) gives, in ps after the edge at the slice's clock pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Slice
+     - Slow, earliest enable
+     - Slow, without derates
+     - Fast, earliest enable
+     - Setup slack at the gate, slow
+   * - ``u_slice0``
+     - 351.0
+     - 380.7
+     - 186.3
+     - 474.4
+   * - ``u_slice1``
+     - 361.8
+     - 392.0
+     - 192.0
+     - 462.1
+   * - ``u_slice2``
+     - 357.5
+     - 387.5
+     - 189.7
+     - 467.9
+   * - ``u_slice3``
+     - 365.9
+     - 396.4
+     - 194.4
+     - 457.5
+
+The flat run does not report the latest enable arrival against the 750 ps
+figure. It checks the same bound as setup at the bank gate, which leaves
+457.5 ps at the slow corner and 701.0 ps at the fast one.
+
+Signal pins
+-----------
+
+Every signal pin is a shape 0.024 um wide and 0.084 um deep at the die
+edge, on M4 on the west and east edges and on M5 on the south edge. The top
+has 324 signal pins. The north edge, the west edge of the upper leg and the
+notch's edges take none. Positions are in um from the southwest corner
+(top-route-09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 48 30
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position
+   * - west
+     - M4
+     - ``tx_data[31:0]``
+     - y = 10.1 to 234.1
+   * - west
+     - M4
+     - ``tx_clk``
+     - y = 119.24
+   * - west
+     - M4
+     - ``rx_frame``, ``rx_clk``, ``rx_data[31:0]``
+     - y = 127.8 to 133.2
+   * - east
+     - M4
+     - ``pp_rx_data[31:0]``, ``pp_rx_frame``, ``pp_rx_valid``,
+       ``pp_rx_ready``
+     - y = 19.6 to 25.7
+   * - east
+     - M4
+     - ``pp_tx_data[31:0]``, ``pp_tx_frame``, ``pp_tx_valid``,
+       ``pp_tx_ready``
+     - y = 92.8 to 128.2
+   * - south
+     - M5
+     - ``rx_reset_n``
+     - x = 101.20
+   * - south
+     - M5
+     - ``scan_in[47:0]`` and ``scan_out[47:0]``, each pair side by side
+     - x = 117.0 to 354.4
+   * - south
+     - M5
+     - ``reg_clk``, ``reg_reset_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr[15:2]``, ``reg_wdata[7:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``, ``reg_irq``
+     - x = 133.3 to 142.0
+   * - south
+     - M5
+     - ``core_reset_n``
+     - x = 144.20
+   * - south
+     - M5
+     - ``scan_en``
+     - x = 177.23
+   * - south
+     - M5
+     - ``core_clk``
+     - x = 217.07
+   * - south
+     - M5
+     - ``tx_reset_n``
+     - x = 325.16
+   * - south
+     - M5
+     - unread inputs ``reg_addr[1:0]``, ``reg_wdata[15:10]``
+     - x = 10.1 to 10.8
+   * - south
+     - M5
+     - unread inputs ``reg_wdata[31:16]``, ``reg_wdata[9:8]``
+     - x = 419.5 to 424.0
+
+The placement sets the positions of every pin but ``core_clk``, so a new
+run may move them along their edge. The block reads nothing from the
+unread register inputs, which the placement put at the ends of the south
+edge.
+
+Decoder slice pins
+~~~~~~~~~~~~~~~~~~
+
+The slice (117.072 x 87.75 um) has its pins at its northeast corner, with the
+supply on M6. The top turns each slice so that this corner faces the centre
+of the array (``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX,
+``u_slice3`` R180). Positions are in the slice's own frame (slice-route-07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 48 30
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position
+   * - east
+     - M4
+     - ``status_*`` (``status_valid`` lowest)
+     - y = 68.65 to 75.95
+   * - east
+     - M4
+     - ``lane_*``
+     - y = 76.33 to 81.32
+   * - east
+     - M4
+     - ``correction_mask[7:0]``
+     - y = 81.71 to 84.40
+   * - east
+     - M4
+     - ``readout_step``, ``readout_start``, ``readout_bank``, ``reset_n``,
+       ``slice_enable``, ``core_clk``
+     - y = 84.78 to 86.70
+   * - north
+     - M5
+     - ``scan_out[7:0]``, ``scan_in[7:0]``, ``scan_en``
+     - x = 109.88 to 116.03
+   * - over the slice
+     - M6
+     - ``VDD`` and ``VSS``, 24 straps each
+     - across the outline
+
+Routing layers
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -227,16 +459,147 @@ Chip routing can cross the block only above M9, and anywhere in the notch.
 Scan
 ----
 
-The block has 48 scan chains, all through the south edge: ``scan_en``,
-``scan_in[47:0]`` and ``scan_out[47:0]``. Chain 8s + c is chain c of slice s,
-and chains 32 to 47 hold the top's own flops, one clock domain each. In shift
-every clock runs at 100 MHz and ``scan_en`` also opens every clock gate. It
-must be held at 0 in functional mode. Every scan flop has only an inverted
-output, so each stage of a chain inverts the shifted data, and the chain
-lengths that a tester needs come from the stitched netlist of the finished
-top.
+The block has 48 scan chains, all on the south edge: ``scan_en``,
+``scan_in[47:0]`` and ``scan_out[47:0]``. Each chain holds flops of one
+clock domain. Chain 8s + c is chain c of slice s, followed by a segment of
+eight ``core_clk`` flops of the top that carries it from the array centre to
+its pin. Chains 32 to 47 hold the top's other flops. The lengths below are
+those of the routed netlists, traced by the project's shift simulation
+(``tests/scan_shift``), which shifted every chain of top-route-09, with the
+slice-route-07 netlist in each slice, without a fault.
 
-Hand-off views
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 36 26
+
+   * - Chains
+     - Domain
+     - Length (flops)
+     - End to end
+   * - 8s + c, c = 0 to 6
+     - ``core_clk``
+     - 1,123 (1,115 in the slice, 8 in the top)
+     - inverted
+   * - 8s + 7
+     - ``core_clk``
+     - 1,121 (1,113 in the slice, 8 in the top)
+     - inverted
+   * - 32, 34
+     - ``rx_clk``
+     - 831
+     - inverted
+   * - 33, 35, 36
+     - ``rx_clk``
+     - 832
+     - true
+   * - 37
+     - ``reg_clk``
+     - 483
+     - inverted
+   * - 38 to 42
+     - ``core_clk``
+     - 896
+     - true
+   * - 43
+     - ``core_clk``
+     - 897
+     - inverted
+   * - 44, 46
+     - ``tx_clk``
+     - 863
+     - inverted
+   * - 45, 47
+     - ``tx_clk``
+     - 864
+     - true
+
+The block holds 49,400 scan flops, 13,728 of them in the top and 8,918 in
+each slice. The longest chain takes 1,123 shifts, 11.23 us at 100 MHz. Every
+scan flop has only an inverted output, so each stage inverts and a chain of
+odd length returns the complement of what was shifted in.
+
+In shift mode ``scan_en`` is 1, every clock runs at 100 MHz, and
+``scan_en`` also opens every clock gate through its test enable. It must be
+held at 0 in functional mode. The resets are synchronous and act through
+the flops' data inputs, so a reset pin does not disturb the shift. No chain
+ends on a synchronizer's first stage. The top's chain numbers follow the x
+order of their last flops, so a new placement may renumber chains 32 to 47,
+and the order of the flops in each chain is read from the hand-off netlist.
+Only the shift has been checked. No test patterns have been generated, and
+capture has not been simulated.
+
+Power
+-----
+
+Sign-off measures power in the functional mode alone, at the typical
+corner, with the activity of the testbench's workload run (``test=workload``,
+405.1 us with receive FEC on, planted errors in most codewords, and transmit
+traffic with transmit FEC on). The activity comes from a run without cell
+delays, so glitch power is left out. No power has been measured in shift
+mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Part
+     - mW
+     - Source
+   * - ``decoder_slice``, each
+     - 8.47
+     - slice-route-07 sign-off: clock 2.41, registers 5.83, logic 0.23
+   * - Top cells
+     - 17.5
+     - top-route-09 sign-off: clock 4.79, registers 10.80, logic 1.95
+   * - Twelve ``fakeram7_256x256``
+     - 33.9
+     - their Liberty view, 2.82 mW each, estimate
+   * - Four ``fakeregfile_128x64``
+     - 22.1
+     - their Liberty view, 5.52 mW each, estimate
+   * - Block, the four slices included
+     - 107.4
+     - sum of the rows above
+   * - Block as sign-off reports it
+     - 149.4
+     - top-route-09 sign-off, 60.5 uJ over the workload
+
+The sign-off figure is 42.0 mW above the sum of its parts. That is exactly
+the per-macro power that the top's sign-off limits list for the RAMs (3 mW
+for each ``fakeram7_256x256``, 1.5 mW for each ``fakeregfile_128x64``), so
+we read it as sign-off counting each RAM at both figures. A chip power
+budget should take one figure per RAM. Both rest on placeholder views and
+remain estimates.
+
+Views and what they rest on
+---------------------------
+
+The top is not signed off. Its sign-off of top-route-09 gives SIGNOFF FAIL
+on static IR drop alone (2.05% on VDD and 2.42% on VSS, against 1.75%), and
+every other check passes or does not apply. The slice signs off (SIGNOFF
+PASS, slice-route-07).
+
+- The RAMs (``fakeram7_256x256``, ``fakeregfile_128x64``) are the kit's
+  placeholders. They have a LEF, one typical Liberty view and no layout. The
+  slow and fast views of the top take the RAMs' arcs from that typical view,
+  so RAM timing at those corners, and RAM power, are estimates.
+- The top's Liberty views model it as one cell with the slices' own models
+  inside, in the functional mode.
+- The SDC files source the sign-off command's SDC procedures
+  (``/opt/signoff/sdc.tcl``) for the budgets that count from the mean clock
+  arrival, so a chip tool needs those procedures or the delays that they
+  resolve to (Clocks).
+- The top's GDS is merged by KLayout from the finished DEF, the kit's cell
+  layouts and the slice's own GDS. The kit has no layout for the RAMs, so
+  the GDS holds an empty cell of each RAM's name at each placement, and the
+  top's wires end at the RAMs' pin positions. The chip's stream-out must
+  supply those layouts. Sign-off treats the RAMs as black boxes, judged by
+  their LEF. The merge stops when any other placed master has no drawn
+  cell, when a given file is missing, when a block's GDS draws one of the
+  DEF's vias differently, or when the merged layout holds fewer via cuts on
+  V1 to V8 than the DEF.
+
+Hand-off files
 --------------
 
 ``make handoff`` builds every view of both levels and gathers them in
@@ -264,25 +627,3 @@ Hand-off views
    * - Clock report
      - ``vouvray_fec/clock_report.txt``, arrivals at the nine regional gates
        and skew per region
-
-The top's LEF gives the bounding box as its size and blocks M1 to M9 over
-both legs, and leaves the notch open. It has no overlap layer, so a chip
-placer that reads the size alone must be told the notch's coordinates
-(Outline and notch). The Liberty views model the top as one cell with the
-slices' own models inside. Their RAM arcs come from the RAMs' single
-typical view, so their figures are estimates.
-
-The SDC files source the sign-off command's SDC procedures
-(``/opt/signoff/sdc.tcl``) for the budgets that count from the mean clock
-arrival, so a chip tool needs those procedures or the delays that they
-resolve to.
-
-The top's GDS is merged by KLayout from the finished DEF, the kit's cell
-layouts and the slice's own GDS. The kit has no layout for
-``fakeram7_256x256`` or ``fakeregfile_128x64``, so the GDS holds an empty
-cell of each name at each placement, with no shapes, and the top's wires end
-at the RAMs' pin positions. The chip's stream-out must supply those layouts.
-Sign-off treats the RAMs as black boxes, judged by their LEF. The merge stops
-when any other placed master has no drawn cell, when a given file is
-missing, when a block's GDS draws one of the DEF's vias differently, or when
-the merged layout holds fewer via cuts on V1 to V8 than the DEF.

@@ -52,7 +52,30 @@ Port                 Dir   Width  Clock         Budget (ns)                     
 
 ``scan_en`` is 0 in ``func``. Scan chain 8s + c (c = 0 to 7) is chain c of
 slice s, and chains 32 to 47 are the top's. A chain holds flops of one clock
-domain only.
+domain only. Chain lengths and the shift procedure are in Vouvray-FEC
+integration notes, section Scan.
+
+Every output is driven straight from a register of its clock. Outputs are
+unknown from power-up until their reset has been applied, and take the
+values below at the first edge that samples the synchronized reset (see
+Resets).
+
+==================  ==========================================  =============================================
+Output              Reset                                       Value in reset
+==================  ==========================================  =============================================
+``pp_rx_valid``     ``core_reset_n``                            0
+``pp_rx_frame``     ``core_reset_n``                            0
+``pp_rx_data``      none                                        last word loaded (unknown before the first)
+``pp_tx_ready``     ``core_reset_n``, or ``tx_reset_n`` as      0
+                    seen in ``core_clk``
+``tx_data``         ``tx_reset_n``                              0xF6F6_F6F6 once the pipeline has run out
+                                                                (see Resets)
+``reg_ack``         ``reg_reset_n``                             0
+``reg_rdata``       ``reg_reset_n``                             0
+``reg_irq``         ``reg_reset_n``                             0
+``scan_out``        none                                        last flop of each chain (0 in the RTL, where
+                                                                the chains are not yet stitched)
+==================  ==========================================  =============================================
 
 Register port
 -------------
@@ -83,9 +106,13 @@ A read returns the registers' state at edge n. ``reg_rdata`` is loaded only
 by a read and keeps that data until the next read. It is 0 after
 ``reg_reset_n`` and carries meaning only with the ``reg_ack`` of a read.
 ``reg_ack`` is never high while the synchronized ``reg_reset_n`` is
-asserted. ``reg_addr[1:0]`` is ignored.
+asserted. ``reg_addr[1:0]`` is ignored, and the whole of ``reg_addr[15:2]``
+is decoded, so no register appears at a second address.
 An unmapped address reads 0 and ignores writes, and is acknowledged like
-any other. Writes to read-only registers are ignored. ``reg_irq`` is a
+any other. Writes to read-only registers are ignored. An access in progress
+when the synchronized ``reg_reset_n`` is asserted gets no ``reg_ack`` and a
+write in it has no effect. If the host still holds ``reg_req``, the access
+is made again once the block leaves reset. ``reg_irq`` is a
 register, high from the edge after any bit is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``.
 
@@ -124,9 +151,30 @@ Address      Name                       Access  Reset           Held in       Fi
 0x0058       ``CODEWORD_CYCLES_MAX``    RO      0               ``core_clk``  bits 7:0, live, cleared by a snapshot
 ===========  =========================  ======  ==============  ============  =========================================
 
-Unlisted bits read 0. ``STATUS`` reads 0x0000_000E right after
-``reg_reset_n`` because the three stale bits stay set until each domain's
-first status refresh.
+Unlisted bits read 0 and ignore writes. ``STATUS`` reads 0x0000_000E right
+after ``reg_reset_n`` because the three stale bits stay set until each
+domain's first status refresh. The fields of the control and status
+registers are:
+
+==================  =====  ========================  ======  =====  ==========================================
+Register            Bits   Field                     Access  Reset  Meaning
+==================  =====  ========================  ======  =====  ==========================================
+``CONTROL``         0      ``RX_FEC_ENABLE``         RW      0      receive FEC on
+``CONTROL``         1      ``TX_FEC_ENABLE``         RW      0      transmit FEC on
+``THRESHOLD``       7:0    ``THRESHOLD``             RW      96     failed codewords allowed per triplet
+``STATUS``          0      ``RX_IN_FRAME``           RO      0      receive line in frame, live copy
+``STATUS``          1      ``RX_STALE``              RO      1      receive copies not refreshed
+``STATUS``          2      ``TX_STALE``              RO      1      transmit copies not refreshed
+``STATUS``          3      ``CORE_STALE``            RO      1      core copies not refreshed
+``STATUS``          4      ``SNAPSHOT_BUSY``         RO      0      a snapshot is in progress
+``IRQ_STATUS``      6:0    one bit per event         RW1C    0      see Interrupts
+``IRQ_ENABLE``      6:0    one bit per event         RW      0      ``reg_irq`` enable per bit
+``SNAPSHOT``        0      take                      WO      0      1 starts a snapshot, 0 does nothing
+==================  =====  ========================  ======  =====  ==========================================
+
+The reset column is the value after ``reg_reset_n``. ``CONTROL`` and
+``THRESHOLD`` also return to 0 and 96 in the core on ``core_reset_n`` (see
+Resets).
 
 Settings
 ~~~~~~~~
@@ -177,12 +225,18 @@ The nine counters count in their own domains: ``CORRECTED_SYMBOLS``,
 ``CORRECTED_CODEWORDS``, ``FAILED_CODEWORDS``, ``SUPPRESSED_TRIPLETS`` and
 ``RX_OVERFLOWS`` on ``core_clk``, ``B1_ERRORS``, ``B2_ERRORS`` and
 ``OOF_EVENTS`` on ``rx_clk``, ``TX_UNDERRUNS`` on ``tx_clk``. Each is 32
-bits and saturates at 0xFFFF_FFFF. The receive counters count only flagged
+bits and saturates at 0xFFFF_FFFF. The four decode counters
+(``CORRECTED_SYMBOLS`` to ``SUPPRESSED_TRIPLETS``) count only flagged
 triplets. A corrected codeword adds its corrected symbols (parity positions
 included) and one codeword, and a failed codeword adds one failure. A
 suppressed triplet adds one suppressed triplet and nothing else: neither
-its corrections nor its failures are counted. ``B1_ERRORS`` and ``B2_ERRORS`` count mismatched bits of every
-frame checked while in frame, with or without FEC.
+its corrections nor its failures are counted.
+
+``B1_ERRORS`` and ``B2_ERRORS`` add the mismatched bits of every checked
+frame, with or without FEC. A frame is checked only when every one of its
+words and the next frame's B1 word (for B1) or B2 words (for B2) were
+received in frame, so the frame in which the line comes into frame, and any
+frame cut by ``rx_reset_n``, is not checked.
 
 A write of 1 to ``SNAPSHOT`` bit 0 sets ``SNAPSHOT_BUSY`` from the
 acknowledge edge, and the snapshot rides on the next request to each
@@ -209,7 +263,8 @@ byte of the latest decoded triplet at the slice ports (``lane_valid`` with
 ports, plus 6 for the top's registers on the way. ``DECODE_CYCLES_MAX`` is
 the largest since the last snapshot. ``CODEWORD_CYCLES_MAX`` is the largest
 ``status_codeword_cycles`` reported for a decoded triplet since the last
-snapshot. Both cycle counts saturate at their width. A decoded triplet is
+snapshot. A snapshot leaves ``DECODE_CYCLES_LAST`` as it is. Both cycle
+counts saturate at their width. A decoded triplet is
 one that was flagged, not discarded, and reported done by all four slices.
 
 Interrupts
@@ -219,7 +274,9 @@ An event sets its ``IRQ_STATUS`` bit at most 8 ``reg_clk`` cycles after it
 happens in its domain, on the answer of the round after it. Events of one
 kind within one round set the bit once, while the counters still count
 each. Writing 1 to a bit clears it, and writing 0 leaves it. An event that
-sets a bit in the cycle a write clears it wins.
+sets a bit in the cycle a write clears it wins. Events of several kinds in
+one cycle set all their bits. ``IRQ_STATUS`` and ``IRQ_ENABLE`` change at
+the acknowledge edge of a write, and ``reg_irq`` follows one edge later.
 
 =======================  ===========================================================
 Bit                      Event
@@ -250,9 +307,13 @@ A2), at each of the four byte offsets. The line is in frame once the
 pattern is found at the same offset in two consecutive frames, and out of
 frame after four consecutive frames in which it is not found at that
 offset. ``RX_IN_FRAME`` and the in-frame mark of the words change at
-aligned word 50 of row 0. Out of frame, the counter and the last offset keep
-running until a new one is confirmed. Before any offset is found the words
-pass with offset 0, descrambled against the counter.
+aligned word 50 of row 0. Out of frame, the counter keeps running, and the
+words keep the last offset until the pattern is found again. The words take
+a new offset at the first frame in which the pattern is found there, one
+frame before the line is in frame, and an ``rx_frame`` reload leaves the
+offset as it is. Where the pattern is found at several offsets in one
+frame, the lowest is taken. Before any offset is found the words pass with
+offset 0, descrambled against the counter.
 
 ``pp_rx_data`` carries the aligned, descrambled and corrected stream, one
 word per ``rx_data`` word, with B1, B2 and the parity bytes as received
@@ -387,10 +448,16 @@ Resets
 ------
 
 Each reset is asynchronous at its pin and enters its domain through the
-domain's own two-flop synchronizer, so it takes effect at the second edge
-of the running domain clock after the pin falls and is released at the
-second edge after the pin rises (a third if the first sample is
-metastable).
+domain's own two-flop synchronizer, which samples the pin as data. Counting
+the first edge of the domain clock that samples the pin low as edge 1, the
+synchronized reset is asserted after edge 2 and the domain's registers take
+their reset values at edge 3. Release is counted the same way from the
+first edge that samples the pin high, and the registers run again from
+edge 3. A sample taken as the pin changes may resolve either way, which
+moves either figure by one edge. The domain clock must run for a reset to act,
+and a pin held low for two periods of its clock is always seen. Each reset
+acts on its own domain, and beyond it only as listed below.
+
 No port accepts a transfer while the logic behind it is in reset:
 ``pp_tx_ready`` and ``pp_rx_valid`` are low, and ``reg_ack`` depends on
 ``reg_reset_n`` alone.
@@ -402,18 +469,19 @@ unaffected:
 Register                              ``core_reset_n`` alone                  ``rx_reset_n`` alone                    ``tx_reset_n`` alone                    ``reg_reset_n`` alone
 ====================================  ======================================  ======================================  ======================================  ======================================
 ``ID``                                no change                               no change                               no change                               no change
-``CONTROL``, ``THRESHOLD``            core values to 0 and 96, then any host  no change                               no change                               core values unchanged; reads give 0
-                                      write still on its way; reads give the                                                                                  and 96 until the first core answer,
-                                      last value while ``CORE_STALE`` is 1,                                                                                   then the core values
-                                      then the core values
+``CONTROL``, ``THRESHOLD``            core values to 0 and 96, then any host  no change                               no change                               core values unchanged but for a write
+                                      write still on its way; reads give the                                                                                  already sent; reads give 0 and 96
+                                      last value while ``CORE_STALE`` is 1,                                                                                   until the first core answer, then the
+                                      then the core values                                                                                                    core values
 ``STATUS.RX_IN_FRAME``                no change                               last value while ``RX_STALE`` is 1,     no change                               0 until the first receive refresh
                                                                               then 0 until in frame again
 ``STATUS`` stale bits                 ``CORE_STALE`` 1 from the first answer  ``RX_STALE`` likewise                   ``TX_STALE`` likewise                   all three 1 until each domain first
                                       given in reset to the first answer                                                                                      answers
                                       after release
 ``STATUS.SNAPSHOT_BUSY``              a snapshot in progress completes; the   likewise for the receive snapshot       likewise for ``TX_UNDERRUNS``           0; a snapshot in progress is abandoned
-                                      core snapshot registers keep their      registers                                                                       and its counts are lost
-                                      values
+                                      core snapshot registers keep their      registers                                                                       without ``SNAPSHOT_DONE``, and the
+                                      values                                                                                                                  counts of a domain that had taken it
+                                                                                                                                                              are lost
 ``IRQ_STATUS``                        no change; no core events during        no change; no receive events            no change; no transmit events           0
                                       reset
 ``IRQ_ENABLE``                        no change                               no change                               no change                               0
@@ -449,18 +517,25 @@ Effect on the ports and the traffic:
   reset's length, and words received after it keep the fixed latency.
   Triplets received before the reset and fully decoded are still corrected.
 - ``tx_reset_n`` alone. While the reset is held, ``tx_data`` carries the
-  unscrambled A1 word 0xF6F6_F6F6 from 4 edges after the synchronized reset
-  takes effect. The transmit FIFO is flushed and ``pp_tx_ready`` is low
-  until the ``tx_clk`` side is out of reset. Words accepted before the reset
+  unscrambled A1 word 0xF6F6_F6F6 from edge 8 in the numbering above (the
+  sixth edge after the synchronized reset is asserted). Before that it
+  carries the words already in the line pipeline, then zeros. The transmit
+  FIFO is flushed and ``pp_tx_ready`` is low until the ``tx_clk`` side is
+  out of reset. Words accepted before the reset
   and not yet sent are lost, up to 4 held in the core and those in the
   FIFO, and so are the parity of the triplet in progress and the held
   parity. The line starts out of step with its frame counter at word 0,
   sending fill frames, and the first frame of the pointer processor to line
   up is sent whole. B1 and B2 of the first frame after the reset are
   inserted as zero. The transmit core keeps its frame count.
-- ``reg_reset_n`` alone. ``reg_ack`` and ``reg_irq`` are low. The traffic,
-  both enables, ``THRESHOLD`` and the live counts in the domains are not
-  touched.
+- ``reg_reset_n`` alone. ``reg_ack`` and ``reg_irq`` are low. The traffic
+  and the live counts in the domains are not touched, except that a domain
+  which had already taken a snapshot request restarts its counters as for
+  any snapshot. A ``CONTROL`` or ``THRESHOLD`` write whose request has
+  already gone to a running core is still taken. One that has not left yet,
+  or that is being sent again to a core in reset, is lost. Events that a
+  domain records between its last answered round and its first round after
+  the reset may be lost to ``IRQ_STATUS``, while its counters keep them.
 
 A first access after a reset ends:
 
@@ -478,7 +553,11 @@ A first access after a reset ends:
   ``rx_clk`` edge after the synchronized release is the first to enter the
   FIFO, 4 edges later. Words enter one per cycle from then on.
 - After ``core_reset_n``: a register read of a core register in the first
-  cycle returns the last copy with ``CORE_STALE`` set.
+  cycle returns the last copy, with ``CORE_STALE`` set if a round was
+  answered during the reset. A core reset shorter than a round (40 ns) may
+  meet no request, and then ``CORE_STALE`` is never set and the copies
+  keep their values from before the reset until the next answer, at most
+  two rounds later.
 
 Where requests meet
 -------------------
@@ -489,6 +568,10 @@ Where requests meet
 
    * - Case
      - Outcome
+   * - a host write to a counter, snapshot or cycle register as the hardware updates it
+     - the write is ignored, because the host can only read these registers, and the update takes place
+   * - a host read of any register in the cycle the register changes
+     - the value as it stands after the edge at which the access starts, and a change at the next edge shows in the next read
    * - a counter event in the cycle its domain takes a snapshot
      - counted in the new interval, once
    * - a read of a snapshot register while ``SNAPSHOT_BUSY`` is 1
@@ -519,6 +602,30 @@ Where requests meet
      - that domain's snapshot registers keep their values and the snapshot completes
    * - a snapshot while a domain's clock is stopped
      - after 63 ``reg_clk`` cycles without an answer that domain is left out, its snapshot registers keep their values and ``SNAPSHOT_BUSY`` falls
+   * - a counter at 0xFFFF_FFFF in the cycle its domain takes a snapshot
+     - the snapshot holds 0xFFFF_FFFF and the counter restarts from that cycle's events
+   * - a decode-time sample in the core cycle that takes a snapshot
+     - the sample belongs to the new interval, so ``DECODE_CYCLES_MAX`` and ``CODEWORD_CYCLES_MAX`` read after the snapshot include it
+   * - a ``SNAPSHOT`` write as an earlier snapshot ends
+     - ignored if a ``STATUS`` read starting at the same edge would show ``SNAPSHOT_BUSY`` 1, and accepted otherwise. When it is accepted in the first cycle after ``SNAPSHOT_BUSY`` falls, ``SNAPSHOT_DONE`` is still set for the earlier snapshot
+   * - a ``SNAPSHOT`` write with bit 0 clear
+     - acknowledged, no effect
+   * - a settings write and a snapshot waiting for the same core request
+     - both ride on it and the core takes both in one cycle. Its answer carries the new settings and the cleared maxima
+   * - events of different kinds in one ``reg_clk`` cycle
+     - all their ``IRQ_STATUS`` bits are set at the same edge
+   * - an ``IRQ_ENABLE`` write in the cycle an event sets a bit
+     - both take effect at the acknowledge edge, and ``reg_irq`` follows at the next edge
+   * - ``reg_reset_n`` asserted during an access
+     - no ``reg_ack`` is given and a write has no effect. A ``reg_req`` still held starts the access again after the reset
+   * - ``lane_discard`` in the cycle of a ``lane_start`` (slice ports)
+     - the discard wins, and both banks ignore parity, the starting bank included, until the next ``lane_start``
+   * - a correction entry written as a ``readout_step`` reads it (slice ports)
+     - a step at the port in cycle c sees an entry written at the end of cycle c, and a step in cycle c - 1 does not
+   * - an engine or clean write to an entry in the cycle its bank is invalidated (slice)
+     - the write wins for that entry, which reads as decoded. The bank's other entries are invalidated
+   * - ``readout_start`` during a read-out (slice ports)
+     - the byte count restarts at r = 0 in the bank given with the new start
 
 Decoder slice ports
 -------------------
@@ -526,7 +633,12 @@ Decoder slice ports
 ``decoder_slice`` has one parameter, ``CHIEN_POSITIONS`` (default 8), and
 the local constant ``READOUT_LATENCY`` = 3. Every input except
 ``core_clk``, ``slice_enable`` and the scan ports is registered at the port,
-and every output is driven by a register.
+and every output is driven by a register. All of them are on ``core_clk``
+behind the bank gate, so they are sampled and driven only while
+``slice_enable`` holds the gate open, and the outputs hold their values
+while it is closed. Every output is 0 in reset. The first edge that samples
+``reset_n`` low loads the port register, and the outputs are 0 from the
+next. ``scan_out`` is 0 in the RTL, where the chains are not yet stitched.
 
 ===========================  ====  =====  ==============================================================
 Port                         Dir   Width  Meaning
