@@ -240,26 +240,115 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # HAND-OFF
 # Every view that chip integration takes, for both levels, gathered from the
-# finished layouts: GDS, LEF, Liberty per corner, netlist, SPEF, both modes'
-# SDC and the top's clock report.
+# finished layouts: routed database and DEF, GDS, LEF, Liberty per corner,
+# netlist, SPEF, both modes' SDC as the project writes it and as the timer
+# writes it for each corner, and the top's clock reports. A manifest lists
+# each file with its size, checksum and the stage or rule that made it.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+handoff_sdc_case_dir := $(BUILD)/handoff_sdc_case
 
-define handoff_rules
-.PHONY: $(1)-handoff
-$(1)-handoff: $(1)-views $(1)-gds
-	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(BUILD)/$(1)/$(1).gds $$($(1)_view_dir)/$(1).lef $$(foreach corner,$(VIEW_CORNERS),$$($(1)_view_dir)/$(1)_$$(corner).lib) \
-		constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
-	cp $(BUILD)/$(1)/8_finish.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(BUILD)/$(1)/8_finish.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+# STANDALONE SDC
+# The timer writes each mode's constraints at each corner from the routed
+# design, and a fresh session reads the file back without the sign-off
+# command's procedures. $(1) level, $(2) mode, $(3) corner
+define handoff_sdc_rules
+$(1)_handoff_sdc_$(2)_$(3) := $(BUILD)/$(1)/handoff_sdc/$(1).$(2).$(3).sdc
+
+$$($(1)_handoff_sdc_$(2)_$(3)): $(BUILD)/$(1)/8_finish.odb constraints/$(1).$(2).sdc $$($(1)_macro_libs_$(3)) \
+		scripts/handoff/write_sdc.tcl
+	@mkdir -p $(BUILD)/$(1)/handoff_sdc $(BUILD)/$(1)/logs
+	$$(router_env_$(1)) FLOW_SDC=constraints/$(1).$(2).sdc FLOW_CORNERS=$(3) HANDOFF_MODE=$(2) HANDOFF_SDC=$$@ \
+		$$(call router,$(1),scripts/handoff/write_sdc.tcl,$(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log)
+
+$$($(1)_handoff_sdc_$(2)_$(3)).checked: $$($(1)_handoff_sdc_$(2)_$(3)) scripts/handoff/check_sdc.tcl
+	@$$(call check_sdc,$(1),$(3),$$<,$$<.slacks,$(BUILD)/$(1)/logs/handoff_sdc_check_$(2)_$(3).log)
+	@touch $$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+# $(1) level, $(2) corner, $(3) SDC, $(4) port slacks under the project's
+# constraints, $(5) log. The verdict lines are printed, and the session's exit
+# status is the check's.
+check_sdc = $(router_env_$(1)) FLOW_CORNERS=$(2) HANDOFF_SDC=$(3) HANDOFF_SLACKS=$(4) \
+	$(call router,$(1),scripts/handoff/check_sdc.tcl,$(5)); \
+	status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(5); [ $$status -eq 0 ]
 
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
+define handoff_level_rules
+$(1)_handoff_sdc := $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_handoff_sdc_$$(mode)_$$(corner))))
+
+.PHONY: $(1)-handoff-sdc
+$(1)-handoff-sdc: $$(addsuffix .checked,$$($(1)_handoff_sdc))
+
+# Each file is copied under its hand-off name, and its origin is noted for
+# the manifest.
+.PHONY: $(1)-handoff
+$(1)-handoff: $(1)-views $(1)-gds $(1)-handoff-sdc
+	$$(if $$(filter finish,$$($(1)_view_stage)),,$$(error the views of $(1) come from $$($(1)_view_stage), not from the finished layout))
+	@rm -rf $(HANDOFF_DIR)/$(1) $(BUILD)/$(1)/handoff.origins && mkdir -p $(HANDOFF_DIR)/$(1)
+	@$$(call gather,$(1),$(BUILD)/$(1)/8_finish.odb,$(1).odb,layout stage finish (flow/common/finish.tcl))
+	@$$(call gather,$(1),$(BUILD)/$(1)/8_finish.def,$(1).def,layout stage finish (flow/common/finish.tcl))
+	@$$(call gather,$(1),$(BUILD)/$(1)/8_finish.v,$(1).v,layout stage finish (flow/common/finish.tcl))
+	@$$(call gather,$(1),$(BUILD)/$(1)/8_finish.spef,$(1).spef,layout stage finish (flow/common/finish.tcl)$$(comma) one extraction for every corner)
+	@$$(call gather,$(1),$(BUILD)/$(1)/$(1).gds,$(1).gds,rule $(1)-gds (flow/common/merge_gds.py) from 8_finish.def)
+	@$$(call gather,$(1),$$($(1)_view_dir)/$(1).lef,$(1).lef,rule $(1)-views (flow/$(1)/abstract.tcl) from 8_finish)
+	@$$(foreach corner,$(VIEW_CORNERS),$$(call gather,$(1),$$($(1)_view_dir)/$(1)_$$(corner).lib,$(1)_$$(corner).lib,rule $(1)-views (flow/common/timing_model.tcl) from 8_finish$$(comma) $$(corner) corner);)
+	@$$(foreach mode,$(HANDOFF_MODES),$$(call gather,$(1),constraints/$(1).$$(mode).sdc,$(1).$$(mode).sdc,project constraints$$(comma) $$(mode) mode$$(comma) which source the SDC procedures of the sign-off command);)
+	@$$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),\
+		$$(call gather,$(1),$$($(1)_handoff_sdc_$$(mode)_$$(corner)),$(1).$$(mode).$$(corner).sdc,rule $(1)-handoff-sdc (scripts/handoff/write_sdc.tcl) from 8_finish$$(comma) $$(mode) mode$$(comma) $$(corner) corner$$(comma) read back by scripts/handoff/check_sdc.tcl);))
+endef
+
+# $(1) level, $(2) source, $(3) hand-off name, $(4) origin
+gather = cp $(2) $(HANDOFF_DIR)/$(1)/$(3) && echo '$(1)/$(3)|$(4)' >> $(BUILD)/$(1)/handoff.origins
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
+
+# The reading check is shown to fail on its bad inputs before the manifest
+# is written.
 .PHONY: handoff
-handoff: decoder_slice-handoff vouvray_fec-handoff flat-clocks
-	cp $(FLAT_DIR)/clock_report.txt $(HANDOFF_DIR)/vouvray_fec/
+handoff: decoder_slice-handoff vouvray_fec-handoff flat-clocks handoff-sdc-case
+	@$(call gather,vouvray_fec,$(FLAT_DIR)/clock_report.txt,clock_report_slow.txt,rule flat-clocks (scripts/flat/clocks.tcl)$(comma) slow corner$(comma) limits judged)
+	@$(call gather,vouvray_fec,$(FLAT_DIR)/clock_report_fast.txt,clock_report_fast.txt,rule flat-clocks (scripts/flat/clocks.tcl)$(comma) fast corner$(comma) figures only)
+	@$(MAKE) --no-print-directory handoff-manifest
+
+# MANIFEST
+# The commit of the checkout, marked when the tree differs from it, the
+# checksum of each level's finish stamp, whose chain of stage stamps covers
+# the content of every input of its layout, and for each file its size,
+# SHA-256 and origin.
+.PHONY: handoff-manifest
+handoff-manifest:
+	@commit=$$(git rev-parse HEAD); changed=$$(git status --porcelain | wc -l); \
+	{ echo "Hand-off of vouvray_fec from commit $$commit$$( [ $$changed -eq 0 ] || echo ", with $$changed files changed or added in the checkout")"; \
+	  echo "Written by make handoff on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  $(foreach level,$(LEVELS),echo "Layout of $(level): finish stamp $$(sha256sum $(BUILD)/$(level)/stamps/finish | cut -d' ' -f1)";) \
+	  echo; \
+	  printf '%-44s %12s  %-64s  %s\n' file bytes sha256 origin; \
+	  cat $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff.origins) | while IFS='|' read -r file origin; do \
+		[ -f $(HANDOFF_DIR)/$$file ] || { echo "missing $$file" >&2; exit 1; }; \
+		printf '%-44s %12d  %-64s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) \
+			$$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1) "$$origin"; \
+	  done; \
+	} > $(HANDOFF_DIR)/manifest.txt
+	@cat $(HANDOFF_DIR)/manifest.txt
 	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# STANDALONE SDC CASES
+# The check must fail on a written file with one line added that names a
+# port the slice does not have, and on the project's own SDC, which sources
+# the sign-off command's procedures.
+.PHONY: handoff-sdc-case
+handoff-sdc-case: $(decoder_slice_handoff_sdc_func_slow)
+	@rm -rf $(handoff_sdc_case_dir) && mkdir -p $(handoff_sdc_case_dir)
+	@echo "standalone SDC check on bad inputs, each of which must fail"
+	cat $< tests/cases/handoff/missing_port.sdc > $(handoff_sdc_case_dir)/missing_port.sdc
+	@! ( $(call check_sdc,decoder_slice,slow,$(handoff_sdc_case_dir)/missing_port.sdc,$<.slacks,$(handoff_sdc_case_dir)/missing_port.log) ) \
+		&& grep -q "^FAIL read .*'get_ports lane_strobe' matches nothing" $(handoff_sdc_case_dir)/missing_port.log
+	@! ( $(call check_sdc,decoder_slice,slow,constraints/decoder_slice.func.sdc,$<.slacks,$(handoff_sdc_case_dir)/project.log) ) \
+		&& grep -q '^FAIL standalone line 1: source ' $(handoff_sdc_case_dir)/project.log
 
 # EQUIVALENCE
 # The placed netlist against the RTL. The checker needs a real path and its
@@ -414,10 +503,14 @@ flat-slice-enable: flat-inputs
 		( $(call flat_check,slice_enable,$$corner,func,$(FLAT_DIR)/slice_enable_$$corner.log) ) || status=1; \
 	done; [ $$status -eq 0 ]
 
-# The clock report of the hand-off, at the slow corner
+# The clock report of the hand-off, judged at the slow corner, and its
+# figures at the fast corner
 .PHONY: flat-clocks
 flat-clocks: flat-inputs
-	@$(call flat_check,clocks,slow,func,$(FLAT_DIR)/clocks.log)
+	@status=0; \
+	( $(call flat_check,clocks,slow,func,$(FLAT_DIR)/clocks.log) ) || status=1; \
+	( $(call flat_check,clocks,fast,func,$(FLAT_DIR)/clocks_fast.log) ) || status=1; \
+	[ $$status -eq 0 ]
 
 # The port paths of each interface (review finding R3), at both corners
 .PHONY: flat-ports
@@ -441,6 +534,9 @@ flat: flat-inputs
 # - the late clock makes the trunk branch to u_slice2 300 ps longer, which
 #   breaks timing, that slice's slice_enable budget (judged at the slow
 #   corner, where the other slices meet theirs) and the clock limits;
+# - the late top leaves delay one register of the parity generator's region
+#   and one of the top's own leaves by 150 ps, which breaks those regions'
+#   skew;
 # - the slice SPEF with one net taken out leaves that net without parasitics
 #   in each of the four slices;
 # - the renamed net of the top no longer matches its SPEF by name, which the
@@ -451,7 +547,7 @@ flat: flat-inputs
 flat_case_dir := $(FLAT_DIR)/case
 late_clock_case := FLAT_CASE=tests/cases/flat/late_slice_clock.tcl FLAT_REPORTS=$(flat_case_dir)
 
-.PHONY: flat-timing-case flat-slice-enable-case flat-clocks-case flat-annotation-case flat-unparsed-case flat-sdc-case \
+.PHONY: flat-timing-case flat-slice-enable-case flat-clocks-case flat-clocks-region-case flat-annotation-case flat-unparsed-case flat-sdc-case \
 	flat-missing-case flat-slvt-case flat-ports-case flat-cases
 flat-timing-case: flat-inputs
 	@mkdir -p $(flat_case_dir)
@@ -469,6 +565,15 @@ flat-clocks-case: flat-inputs
 	@! ( $(call flat_check,clocks,slow,func,$(flat_case_dir)/clocks.log,$(late_clock_case)) ) \
 		&& grep -q '^FAIL trunk u_slice2/u_bank_gate' $(flat_case_dir)/clocks.log \
 		&& grep -q '^FAIL insertion' $(flat_case_dir)/clocks.log && grep -q '^FAIL skew block' $(flat_case_dir)/clocks.log
+
+# A late leaf in the parity generator's region and another among the top's
+# own leaves break those two regions' skew, and no slice's.
+flat-clocks-region-case: flat-inputs
+	@mkdir -p $(flat_case_dir)
+	@! ( $(call flat_check,clocks,slow,func,$(flat_case_dir)/clocks_region.log,FLAT_CASE=tests/cases/flat/late_top_leaves.tcl FLAT_REPORTS=$(flat_case_dir)) ) \
+		&& grep -q '^FAIL skew parity region' $(flat_case_dir)/clocks_region.log \
+		&& grep -q '^FAIL skew top ungated' $(flat_case_dir)/clocks_region.log \
+		&& [ $$(grep -c '^PASS skew u_slice[0-3] ' $(flat_case_dir)/clocks_region.log) -eq 4 ]
 
 flat-annotation-case: flat-inputs
 	@mkdir -p $(flat_case_dir)
@@ -505,7 +610,7 @@ flat-ports-case: flat-inputs
 		&& grep -q '^FAIL port pointer output' $(flat_case_dir)/ports.log \
 		&& ! grep -q '^FAIL port serdes' $(flat_case_dir)/ports.log
 
-flat-cases: flat-ports-case flat-timing-case flat-slice-enable-case flat-clocks-case flat-annotation-case flat-unparsed-case flat-sdc-case \
+flat-cases: flat-ports-case flat-timing-case flat-slice-enable-case flat-clocks-case flat-clocks-region-case flat-annotation-case flat-unparsed-case flat-sdc-case \
 	flat-missing-case flat-slvt-case
 
 # SCAN SHIFT

@@ -120,6 +120,18 @@ proc region_name {gate slices} {
     return $gate
 }
 
+# The parity generator's region and the top's own leaves lie within the
+# block, so the block's limit is theirs.
+proc skew_limit {scope} {
+    global slices slice_skew_limit block_skew_limit
+    return [expr {$scope in $slices ? $slice_skew_limit : $block_skew_limit}]
+}
+
+proc skew_scope {scope} {
+    set names {parity "parity region" top "top ungated"}
+    return [expr {[dict exists $names $scope] ? [dict get $names $scope] : $scope}]
+}
+
 # REGIONAL GATES
 set regional_gates [list u_tx_core.u_parity_gate.u_icg]
 foreach slice $slices {
@@ -141,11 +153,23 @@ foreach clock {rx_clk tx_clk reg_clk} {
     dict set others $clock [trace_clock $clock]
 }
 
-proc flops {sinks {filter *}} {
+proc flops {sinks {filter *} {gate *}} {
     set found {}
     dict for {pin entry} $sinks {
         lassign $entry region macro
-        if {!$macro && [string match $filter [get_full_name $pin]]} {
+        if {!$macro && [string match $filter [get_full_name $pin]] && [string match $gate $region]} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+# The top's own leaves are its ungated registers outside the slices.
+proc top_leaves {sinks slices} {
+    set found {}
+    foreach pin [flops $sinks * ungated] {
+        set name [get_full_name $pin]
+        if {[lsearch -exact $slices [lindex [split $name /] 0]] < 0} {
             lappend found $pin
         }
     }
@@ -185,10 +209,13 @@ proc measure {} {
     }
     set all [flops $core_sinks]
     dict set figures insertion [tcl::mathfunc::max {*}[lmap pin $all { arrival $pin max }]]
+    dict set figures first [tcl::mathfunc::min {*}[lmap pin $all { arrival $pin min }]]
     dict set figures skew block [skew [list $core_parents $core_upward] $all]
     foreach slice $slices {
         dict set figures skew $slice [skew [list $core_parents $core_upward] [flops $core_sinks $slice/*]]
     }
+    dict set figures skew parity [skew [list $core_parents $core_upward] [flops $core_sinks * u_tx_core.u_parity_gate.u_icg]]
+    dict set figures skew top [skew [list $core_parents $core_upward] [top_leaves $core_sinks $slices]]
     dict for {clock traced} $others {
         lassign $traced parents upward gates sinks
         set pins [flops $sinks]
@@ -201,12 +228,23 @@ proc measure {} {
     return $figures
 }
 
+# A region without registers would give a skew of zero.
+foreach {scope pins} [list parity [flops $core_sinks * u_tx_core.u_parity_gate.u_icg] top [top_leaves $core_sinks $slices]] {
+    if {[llength $pins] < 2} {
+        verdict 0 region "[skew_scope $scope] has [llength $pins] registers"
+    }
+}
+stop_on_failures
+
 set derated [measure]
 unset_timing_derate
 set nominal [measure]
 
 # CLOCK REPORT
-set file $reports/clock_report.txt
+# The limits are judged at the slow corner, whose report keeps its plain
+# name. Any other corner's report carries figures only.
+set judged [expr {$corner eq "slow"}]
+set file $reports/[expr {$judged ? "clock_report.txt" : "clock_report_$corner.txt"}]
 set out [open $file w]
 puts $out "Clock report of vouvray_fec, $corner corner, $mode mode, written by scripts/flat/clocks.tcl"
 puts $out "  top     $top_netlist"
@@ -222,6 +260,9 @@ puts $out "register's clock pin. Late and early carry the sign-off's 5% derates,
 puts $out "Skew is the latest late arrival less the earliest early arrival among the registers,"
 puts $out "less the derate pessimism on the clock path that the two share. Raw leaves that credit"
 puts $out "out. Macro clock pins are listed apart and count in no limit."
+if {!$judged} {
+    puts $out "The limits are judged at the slow corner. At this corner they are shown for comparison only."
+}
 puts $out ""
 puts $out [format "%-32s %8s %8s %8s %8s %12s" "Regional gate (core_clk)" late early nominal limit "enable setup"]
 foreach gate $regional_gates {
@@ -245,10 +286,11 @@ dict for {name entry} [dict get $derated region] {
 puts $out ""
 puts $out [format "%-28s %8s %8s %8s %8s %s" "Limit (core_clk registers)" figure raw nominal limit pair]
 puts $out [format "%-28s %8.1f %8s %8.1f %8.1f" "insertion (latest late)" [dict get $derated insertion] "" [dict get $nominal insertion] $insertion_limit]
-foreach scope [concat $slices block] {
+puts $out [format "%-28s %8.1f %8s %8.1f %8s" "insertion (earliest early)" [dict get $derated first] "" [dict get $nominal first] ""]
+foreach scope [concat $slices parity top block] {
     lassign [dict get $derated skew $scope] value raw pair
-    set limit [expr {$scope eq "block" ? $block_skew_limit : $slice_skew_limit}]
-    puts $out [format "%-28s %8.1f %8.1f %8.1f %8.1f %s" "skew $scope" $value $raw \
+    set limit [skew_limit $scope]
+    puts $out [format "%-28s %8.1f %8.1f %8.1f %8.1f %s" "skew [skew_scope $scope]" $value $raw \
         [lindex [dict get $nominal skew $scope] 0] $limit [join $pair " to "]]
 }
 puts $out ""
@@ -266,20 +308,30 @@ close $out
 puts "REPORT $file"
 
 # VERDICTS
-# Judged with the derates, at the corner of the run.
+# Judged with the derates at the slow corner. At any other corner the same
+# lines are printed as figures.
+proc judge {passed name text} {
+    if {$::judged} {
+        verdict $passed $name $text
+    } else {
+        puts "FIGURE $name $text"
+    }
+}
+
 foreach gate $regional_gates {
     set late [lindex [dict get $derated gate $gate] 0]
-    verdict [expr {$late <= $trunk_limit}] trunk "$gate [format %.1f $late] ps, limit $trunk_limit"
+    judge [expr {$late <= $trunk_limit}] trunk "$gate [format %.1f $late] ps, limit $trunk_limit"
     set slack [dict get $derated enable $gate]
-    verdict [expr {$slack ne "none" && $slack >= 0}] enable "$gate setup slack [expr {$slack eq "none" ? "not found" : [format "%.1f ps" $slack]}]"
+    judge [expr {$slack ne "none" && $slack >= 0}] enable "$gate setup slack [expr {$slack eq "none" ? "not found" : [format "%.1f ps" $slack]}]"
 }
-verdict [expr {$spread <= $trunk_spread_limit}] trunk_spread "[format %.1f $spread] ps among the nine gates, limit $trunk_spread_limit"
+judge [expr {$spread <= $trunk_spread_limit}] trunk_spread "[format %.1f $spread] ps among the nine gates, limit $trunk_spread_limit"
 set insertion [dict get $derated insertion]
-verdict [expr {$insertion <= $insertion_limit}] insertion "[format %.1f $insertion] ps, limit $insertion_limit"
-foreach scope [concat $slices block] {
+judge [expr {$insertion <= $insertion_limit}] insertion "[format %.1f $insertion] ps, limit $insertion_limit"
+puts "FIGURE insertion earliest early [format %.1f [dict get $derated first]] ps"
+foreach scope [concat $slices parity top block] {
     lassign [dict get $derated skew $scope] value raw pair
-    set limit [expr {$scope eq "block" ? $block_skew_limit : $slice_skew_limit}]
-    verdict [expr {$value <= $limit}] skew "$scope [format %.1f $value] ps, limit $limit"
+    set limit [skew_limit $scope]
+    judge [expr {$value <= $limit}] skew "[skew_scope $scope] [format %.1f $value] ps, limit $limit"
 }
 dict for {clock entry} [dict get $derated other] {
     if {$entry eq "none"} {
