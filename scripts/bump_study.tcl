@@ -15,77 +15,77 @@ foreach lib $::env(MACRO_LIBS_TYPICAL) {
 }
 read_def $::env(DEF)
 
-# M8 and M9 take sign-off's resistance, which is above the extraction rules'.
-source flow/common/rc.tcl
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
+# SHEET RESISTANCE
+# Ohms a square for each metal and ohms a cut for each via, as sign-off
+# takes them: the platform's wire resistance at minimum width, and M7's
+# figure on M8 and M9, which the platform leaves at zero.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {
+    M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+    V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+} {
+    [$tech findLayer $layer] setResistance $ohms
+}
 
 # ACTIVITY
 # Every instance gets its power below, so the analysis must see no switching
-# of its own. The placed top has no clock tree, and one unbuffered net per
-# clock gate would otherwise draw the gate's whole load current at one cell.
+# of its own.
 create_clock -name core_clk -period 1e9 [get_ports core_clk]
 set_power_activity -global -activity 0
 set_power_activity -input -activity 0
 
 # POWER BY INSTANCE
-# Slices take SLICE_MW. With INSTANCE_POWER (the instances table of a
-# sign-off power run) every other instance takes its figure from that table.
-# Without it the RAMs take fixed figures and the top's cells share TOP_MW by
-# area.
+# INSTANCE_POWER is the instances table of a sign-off power run. An instance
+# found there takes its figure; any other takes the mean of its cell in the
+# table, which covers buffers that a later layout added or renamed. Each
+# macro of MACRO_MW gets that figure on top, as sign-off adds it, and each
+# slice takes SLICE_MW.
 set block [ord::get_db_block]
-if {[info exists ::env(INSTANCE_POWER)]} {
-    set names [dict create]
-    foreach inst [$block getInsts] {
-        dict set names [string map {\\ {}} [$inst getName]] [$inst getName]
-    }
-    set table [open $::env(INSTANCE_POWER)]
-    gets $table
-    set given 0.0
-    while {[gets $table line] >= 0} {
-        lassign [split $line \t] name cell internal switching leakage total
-        if {$total > 0 && [dict exists $names $name]} {
-            set_pdnsim_inst_power -inst [dict get $names $name] -power $total
-            set given [expr {$given + $total}]
-        }
-    }
-    close $table
-    puts "instance power from the table: [format %.2f [expr {$given * 1e3}]] mW"
+set by_name [dict create]
+set cell_sum [dict create]
+set cell_count [dict create]
+set table [open $::env(INSTANCE_POWER)]
+gets $table
+while {[gets $table line] >= 0} {
+    lassign [split $line \t] name cell internal switching leakage total
+    dict set by_name $name $total
+    dict incr cell_count $cell
+    if {![dict exists $cell_sum $cell]} { dict set cell_sum $cell 0.0 }
+    dict set cell_sum $cell [expr {[dict get $cell_sum $cell] + $total}]
 }
-set top_cells {}
-set top_area 0.0
+close $table
+
+set macro_mw [dict create {*}$::env(MACRO_MW)]
+set found 0
+set by_cell 0
+set total 0.0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    switch -- [$master getName] {
-        decoder_slice { set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(SLICE_MW) * 1e-3}] }
-        fakeram7_256x256 {
-            if {![info exists ::env(INSTANCE_POWER)]} { set_pdnsim_inst_power -inst [$inst getName] -power 3e-3 }
-        }
-        fakeregfile_128x64 {
-            if {![info exists ::env(INSTANCE_POWER)]} { set_pdnsim_inst_power -inst [$inst getName] -power 1.5e-3 }
-        }
-        default {
-            if {[$master getType] eq "CORE" && [$master getName] ne $kit_tap_cell} {
-                set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-                set top_area [expr {$top_area + $area}]
-                lappend top_cells [$inst getName] $area
-            }
-        }
+    set master [[$inst getMaster] getName]
+    set name [string map {\\ {}} [$inst getName]]
+    if {$master eq "decoder_slice"} {
+        set watts [expr {$::env(SLICE_MW) * 1e-3}]
+    } elseif {[dict exists $by_name $name]} {
+        set watts [dict get $by_name $name]
+        incr found
+    } elseif {[dict exists $cell_count $master]} {
+        set watts [expr {[dict get $cell_sum $master] / [dict get $cell_count $master]}]
+        incr by_cell
+    } else {
+        continue
+    }
+    if {[dict exists $macro_mw $master]} {
+        set watts [expr {$watts + [dict get $macro_mw $master] * 1e-3}]
+    }
+    if {$watts > 0} {
+        set_pdnsim_inst_power -inst [$inst getName] -power $watts
+        set total [expr {$total + $watts}]
     }
 }
-if {![info exists ::env(INSTANCE_POWER)]} {
-    foreach {name area} $top_cells {
-        set_pdnsim_inst_power -inst $name -power [expr {$::env(TOP_MW) * 1e-3 * $area / $top_area}]
-    }
-}
+puts "power: [format %.2f [expr {$total * 1e3}]] mW, $found instances by name, $by_cell by their cell's mean"
 
 # DROP
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net {VDD VSS} {
-    if {[info exists ::env(SOURCES)]} {
-        analyze_power_grid -net $net -vsrc $::env(SOURCES)_$net.loc -voltage_file $::env(OUT)_$net.csv
-    } else {
-        analyze_power_grid -net $net -source_type STRAPS -voltage_file $::env(OUT)_$net.csv
-    }
+    analyze_power_grid -net $net -vsrc $::env(SOURCES)_$net.loc -voltage_file $::env(OUT)_$net.csv
 }

@@ -3,8 +3,12 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/vouvray_fec/clock_procs.tcl
 
 # TARGET
-# The slices' registers: their clock pins as extracted here, plus the
-# slice's own mean insertion behind its clock pin from its finish report.
+# The slices' latest registers: their clock pins as extracted here, plus the
+# slice's own latest insertion behind its clock pin from its finish report.
+# Each tree's latest register is padded to that time. Padding to the mean
+# (top-route-09) left the top's tree, whose registers spread over 40 ps
+# against the slices' 30, 11 ps late at its upper end, and the skew across
+# the block is set by the latest registers against the earliest.
 set slice_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "decoder_slice"} {
@@ -14,11 +18,11 @@ foreach inst [$block getInsts] {
 set slice_report [open build/decoder_slice/reports/finish_clocks.txt]
 set slice_offset ""
 foreach line [split [read $slice_report] \n] {
-    regexp {^registers core_clk [0-9]+ mean ([0-9.]+)} $line -> slice_offset
+    regexp {^registers core_clk [0-9]+ mean [0-9.]+ first [0-9.]+ last ([0-9.]+)} $line -> slice_offset
 }
 close $slice_report
 if {$slice_offset eq ""} {
-    error "the slice's finish report gives no mean insertion of core_clk"
+    error "the slice's finish report gives no latest insertion of core_clk"
 }
 
 # The extraction annotates one corner only, so every corner reads it back.
@@ -85,12 +89,12 @@ proc remove_pad {inst} {
 }
 
 set report [open $build/reports/route_balance.txt w]
-puts $report [format "target %.1f ps: slice clock pins %.1f ps and the slice's insertion %.1f ps; one pad %.1f ps" \
+puts $report [format "target %.1f ps: slice clock pins %.1f ps and the slice's latest insertion %.1f ps; one pad %.1f ps" \
     $target [slice_pin_arrival] $slice_offset $step]
 global_route -start_incremental
 set changed 0
 foreach {name root net} $trees {
-    set late [register_arrival $net]
+    set late [latest_arrival [clock_sinks $net]]
     set count [expr {int(round(($target - $late) / $step))}]
     set pads [tree_pads $name]
     if {$count < -[llength $pads]} {
@@ -107,7 +111,7 @@ foreach {name root net} $trees {
         }
     }
     incr changed [expr {abs($count)}]
-    puts $report [format "%-7s registers at %.1f ps, %+d pads" $name $late $count]
+    puts $report [format "%-7s latest register at %.1f ps, %+d pads" $name $late $count]
 }
 close $report
 detailed_placement

@@ -75,8 +75,12 @@ proc place_near {inst x y status} {
         $inst setPlacementStatus $status
         return
     }
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
-        $inst setLocation [expr {$left + $step * $site}] [$box yMin]
+    # Up to 40 sites either way, nearest first, since two trunks can ask for
+    # one place.
+    for {set shift 0} {$shift <= 40} {incr shift} {
+        $inst setLocation [expr {$left + $shift * $site}] [$box yMin]
+        if {![overlaps_fixed $inst]} break
+        $inst setLocation [expr {$left - $shift * $site}] [$box yMin]
         if {![overlaps_fixed $inst]} break
     }
     if {[overlaps_fixed $inst]} {
@@ -161,6 +165,18 @@ proc mean_arrival {iterms} {
         set sum [expr {$sum + [arrival $iterm]}]
     }
     expr {$sum / [llength $iterms]}
+}
+
+# The latest register clock pin. RAM clock pins count in no skew limit, so
+# they are left out.
+proc latest_arrival {iterms} {
+    set times {}
+    foreach iterm $iterms {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            lappend times [arrival $iterm]
+        }
+    }
+    tcl::mathfunc::max {*}$times
 }
 
 proc slice_pin_arrival {} {

@@ -42,6 +42,7 @@ set pin_groups_south {reg_* core_reset_n rx_reset_n tx_reset_n scan_*}
 
 # POWER GRID
 set rail_strap_pitch 10.8
+set m5_strap_pitch 5.4
 set mesh_pitch 10.0
 set mesh_offset 5.0
 set m5_strap_width 0.12

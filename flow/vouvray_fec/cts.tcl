@@ -146,8 +146,13 @@ detailed_placement
 # ports alone. The trunk above them stays as placed.
 set_dont_touch [get_cells [concat $trunk_cells core_clk_top *_clk_port]]
 set tree_nets [concat [list $top_root $parity_tree] $port_roots]
+# A router's hooks may give its tree builder further options. Without them
+# the builder's defaults stand.
+if {[info procs tree_builder_options] eq ""} {
+    proc tree_builder_options {} { return {} }
+}
 clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -no_gate_clones \
-    -clk_nets [lmap net $tree_nets { $net getName }]
+    -clk_nets [lmap net $tree_nets { $net getName }] {*}[tree_builder_options]
 
 # Each RAM clock pin takes 25 fF, some fifty register pins' worth, so it gets
 # a buffer of its own beside it, driven by the net that feeds the nearest leaf

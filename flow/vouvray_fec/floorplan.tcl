@@ -185,6 +185,18 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
+# MACRO KEEP-OUTS
+# The core grid's straps stop a halo short of each RAM, so the rails of rows
+# within it reach no strap, and a row right below a RAM row dropped 17 mV on
+# VSS (top-route-09). No cell stands in the halo, nor in the row beyond it
+# above and below, whose outer rail ends where the straps end.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+foreach inst [concat [instances_of fakeram7_256x256] [instances_of fakeregfile_128x64]] {
+    set box [$inst getBBox]
+    create_blockage -region [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo - $row_height}] \
+        [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo + $row_height}]]
+}
+
 # PINS
 # SerDes on the west edge of the lower leg, pointer processor on its east edge,
 # register port, resets and scan on the south edge. core_clk is fixed at the middle
@@ -207,8 +219,9 @@ place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer -co
     -exclude top:* -exclude left:$notch_y-$die_height -exclude right:$leg_top-$die_height
 
 # TAPS
+# Their halo is the RAMs' keep-out, or a tap would stand in it.
 tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + $row_height}]
 
 require_legal_macros
 save_stage 2_floorplan
