@@ -14,3 +14,12 @@ proc repair_routed {rules setup_margin hold_margin} {
     repair_routed_timing -extract_args [list -ext_model_file $rules] \
         -setup_margin $setup_margin -hold_margin $hold_margin
 }
+
+# TREE BALANCE
+# The router's tree builder delays a whole tree, by up to 77 ps at the top's
+# parity generator, so that paths into a later tree need no hold buffers.
+# That lateness went straight into the skew across the block, so the top
+# turns it off and leaves hold to repair.
+proc tree_builder_options {} {
+    return {-no_tree_balance}
+}
