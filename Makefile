@@ -666,6 +666,25 @@ check-utilization-case: $(vouvray_fec_slice_views)/decoder_slice.lef
 		status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/vouvray_fec/reports/utilization_case.txt; \
 		[ $$status -ne 0 ] && grep -q '^FAIL .* wider than' $(BUILD)/vouvray_fec/reports/utilization_case.txt
 
+# STARTING UTILIZATION
+# Synthesized and scan-swapped cells, taps and macros over the core, before
+# placement, against the specification's 58% in the slice and 54% at the top.
+# The case holds the slice to the top's figure and must fail.
+start_utilization_target_decoder_slice := 58
+start_utilization_target_vouvray_fec := 54
+
+.PHONY: check-start-utilization-decoder_slice check-start-utilization-vouvray_fec check-start-utilization-case
+check-start-utilization-decoder_slice check-start-utilization-vouvray_fec: check-start-utilization-%: $(BUILD)/%/4_scan_swap.odb
+	DEF=$(BUILD)/$*/4_scan_swap.def MACRO_LEFS='$($*_macro_lefs)' TARGET_PCT=$(start_utilization_target_$*) \
+		openroad -no_splash -threads $(THREADS) -exit scripts/start_utilization.tcl > $(BUILD)/$*/reports/start_utilization.txt 2>&1; \
+		status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(BUILD)/$*/reports/start_utilization.txt; [ $$status -eq 0 ]
+
+check-start-utilization-case: $(BUILD)/decoder_slice/4_scan_swap.odb
+	DEF=$(BUILD)/decoder_slice/4_scan_swap.def MACRO_LEFS='' TARGET_PCT=$(start_utilization_target_vouvray_fec) \
+		openroad -no_splash -threads $(THREADS) -exit scripts/start_utilization.tcl > $(BUILD)/decoder_slice/reports/start_utilization_case.txt 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/decoder_slice/reports/start_utilization_case.txt; \
+		[ $$status -ne 0 ] && grep -q '^FAIL start utilization' $(BUILD)/decoder_slice/reports/start_utilization_case.txt
+
 # MODEL
 .PHONY: model-tests
 model-tests:
@@ -708,6 +727,9 @@ SIGNOFF_STEPS := \
 	check-floorplan-case \
 	check-utilization-vouvray_fec \
 	check-utilization-case \
+	check-start-utilization-decoder_slice \
+	check-start-utilization-vouvray_fec \
+	check-start-utilization-case \
 	merge-gds-case \
 	handoff
 

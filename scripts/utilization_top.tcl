@@ -27,17 +27,29 @@ set dbu [$block getDbUnitsPerMicron]
 proc area_um2 {box} { expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $::dbu / $::dbu} }
 
 # CORE
-# The core is the rows' bounding box less the hard placement blockages in it,
-# which leaves the L shape once the notch is cut out.
+# The core is the rows' bounding box less the hard placement blockages in it
+# that touch no macro, which leaves the L shape once the notch is cut out.
+# Keep-outs around the RAMs stay in the core, as their halos do.
 set core [$block getCoreArea]
 set core_area [area_um2 $core]
 if {$core_area <= 0} {
     fail "the layout has no rows"
 }
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
 set blocked_area 0.0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
+    set keep_out 0
+    foreach macro $macro_boxes {
+        if {[$box xMin] < [$macro xMax] && [$macro xMin] < [$box xMax] && [$box yMin] < [$macro yMax] && [$macro yMin] < [$box yMax]} {
+            set keep_out 1
+        }
+    }
+    if {$keep_out} continue
     set width [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
     set height [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
     if {$width > 0 && $height > 0} {
