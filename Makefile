@@ -733,9 +733,10 @@ SIGNOFF_STEPS := \
 	merge-gds-case \
 	handoff
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run.
 .PHONY: signoff-run-decoder_slice signoff-run-vouvray_fec
 signoff-run-decoder_slice signoff-run-vouvray_fec: signoff-run-%:
-	signoff run signoff/$*.toml -j $(MUTANT_CORES)
+	signoff run signoff/$*.toml -j $(MUTANT_CORES) $(SIGNOFF_RECORD)
 
 # The recorded layouts were built at eight threads, and a run repeats exactly
 # only at the same count.
