@@ -686,9 +686,14 @@ check-start-utilization-case: $(BUILD)/decoder_slice/4_scan_swap.odb
 		[ $$status -ne 0 ] && grep -q '^FAIL start utilization' $(BUILD)/decoder_slice/reports/start_utilization_case.txt
 
 # MODEL
-.PHONY: model-tests
+# The exhaustive decode of every single and double error takes about half a
+# minute, so it runs apart from CI.
+.PHONY: model-tests model-exhaustive
 model-tests:
-	python3 -m pytest -q model/tests
+	python3 -m pytest -q -m "not exhaustive" model/tests
+
+model-exhaustive:
+	python3 -m pytest -q -m exhaustive --durations=3 model/tests
 
 # BENCH
 # Every run of the top's testbench, with the kit's cell models for the
@@ -704,6 +709,54 @@ bench:
 		echo "run $$run"; \
 		$(call simulate,$(bench_files),$(call json,design.json,["bench"]["top"]),$$run +period_ns=1.0); \
 	done
+
+# A run of the bench that ends in BENCH PASS, its log in $(2).
+# $(1) plusargs, $(2) log, $(3) lines of the log to show
+define bench_run
+	$(call simulate,$(bench_files),$(call json,design.json,["bench"]["top"]),$(1) +period_ns=1.0) > $(2) 2>&1; \
+		status=$$?; grep -E '$(3)|^run |: FAIL$$' $(2); \
+		[ $$status -eq 0 ] && ! grep -q '^BENCH FAIL' $(2) && [ "$$(grep '^BENCH ' $(2) | tail -1)" = "BENCH PASS" ]
+endef
+
+# GOLDEN CODEWORDS
+# The model's golden codewords sent through the receive path. The run
+# simulates about 1.5 ms, too long for the bench list. The cases are a copy
+# of the file with one mask bit and one symbol count changed, which must
+# fail on exactly those, and a copy cut short, which must fail on parsing.
+GOLDEN_DIR := $(BUILD)/golden
+golden_file := tests/cases/golden_codewords.txt
+
+.PHONY: bench-golden bench-golden-case
+bench-golden:
+	@mkdir -p $(GOLDEN_DIR)
+	$(call bench_run,+test=golden,$(GOLDEN_DIR)/golden.log,^CHECK golden: CORRECTED)
+
+bench-golden-case:
+	@mkdir -p $(GOLDEN_DIR)
+	python3 tests/cases/golden/corrupt.py $(golden_file) $(GOLDEN_DIR)/changed.txt
+	python3 tests/cases/golden/corrupt.py --cut $(golden_file) $(GOLDEN_DIR)/cut.txt
+	@! ( $(call bench_run,+test=golden +golden=$(GOLDEN_DIR)/changed.txt,$(GOLDEN_DIR)/changed.log,^golden) ) \
+		&& [ "$$(grep -c ': FAIL$$' $(GOLDEN_DIR)/changed.log)" -eq 4 ] \
+		&& grep -q '^CHECK golden case 4 .*: design output equals .*: FAIL$$' $(GOLDEN_DIR)/changed.log \
+		&& grep -q '^CHECK golden case 4 .*: bench decoder agrees .*: FAIL$$' $(GOLDEN_DIR)/changed.log \
+		&& grep -q '^CHECK golden frame 101, cases 4 to 7: counters as the file gives .*: FAIL$$' $(GOLDEN_DIR)/changed.log \
+		&& grep -q '^CHECK golden: CORRECTED_SYMBOLS against the file .*: FAIL$$' $(GOLDEN_DIR)/changed.log
+	@! ( $(call bench_run,+test=golden +golden=$(GOLDEN_DIR)/cut.txt,$(GOLDEN_DIR)/cut.log,^golden) ) \
+		&& grep -q '^CHECK golden: .* cases read, every line parsed .*: FAIL$$' $(GOLDEN_DIR)/cut.log
+
+# LOOPBACK CAMPAIGN
+# Encoder-to-decoder loopback with one- and two-symbol errors until every
+# pair of positions, and every position alone in both banks of every slice,
+# has been planted: about 90 frames, 11 ms simulated. It runs outside CI,
+# and its log lists every miss.
+CAMPAIGN_DIR := $(BUILD)/campaign
+
+.PHONY: loopback-campaign
+loopback-campaign:
+	@mkdir -p $(CAMPAIGN_DIR)
+	@start=$$(date +%s); \
+	( $(call bench_run,+test=loopback_campaign,$(CAMPAIGN_DIR)/campaign.log,^(CAMPAIGN|MISS)) ); \
+	status=$$?; echo "campaign took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each level and

@@ -757,8 +757,14 @@ transmitter that builds STM-64 frames and a receiver that descrambles,
 checks, decodes and corrects them. ``python3 -m pytest model/tests`` runs its tests.
 ``model/make_cases.py`` generates ``tests/cases/golden_codewords.txt``, a set
 of codewords with their error patterns, decoder outputs, byte masks and
-failure flags. The testbench does not read it yet, so its own reference
-encoder and decoder are not cross-checked against the model.
+failure flags. The testbench's ``golden`` run reads it, sends its
+codewords through the receive path and checks the design's output bytes and
+counters, and its own reference encoder and decoder, against it. The model's
+own tests decode every single-symbol error and every pair of positions
+(``make model-exhaustive``), and the ``loopback_campaign`` run plants one
+and two symbol errors in the encoder-to-decoder loopback until every pair of
+positions, and every position in both banks of each slice, has occurred
+(``make loopback-campaign``). Both long runs stay outside CI.
 
 The self-checking testbench is written from this specification and the
 interface specification. Each run drives the line or the pointer-processor

@@ -1496,6 +1496,8 @@ module vouvray_fec_tb;
     check(value[IRQ_OUT_OF_FRAME], "OUT_OF_FRAME raised");
   endtask
 
+  `include "cross_check_runs.svh"
+
   initial begin
     stm64_frame_pkg::build_tables();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1512,6 +1514,8 @@ module vouvray_fec_tb;
       "line_checks":   begin fork watchdog(1500.0); join_none test_line_checks(); end
       "backpressure":  begin fork watchdog(900.0); join_none test_backpressure(); end
       "registers":     begin fork watchdog(400.0); join_none test_registers(); end
+      "golden":        begin fork watchdog(1800.0); join_none test_golden(); end
+      "loopback_campaign": begin fork watchdog(20000.0); join_none test_loopback_campaign(); end
       default: check(1'b0, {"known test name ", test_name});
     endcase
     finish_run();
