@@ -273,6 +273,12 @@ module vouvray_fec_tb;
     failure_threshold = value;
   endtask
 
+  // Events that the next snapshot must count. Every run that causes one sets
+  // its count just before that snapshot, and a snapshot clears them again.
+  int expected_oof_events = 0;
+  int expected_rx_overflows = 0;
+  int expected_tx_underruns = 0;
+
   task automatic take_snapshot(output counters_t counters);
     logic [31:0] value;
     int polls;
@@ -301,6 +307,12 @@ module vouvray_fec_tb;
     counters.rx_overflows = int'(value);
     register_read(ADDR_TX_UNDERRUNS, value);
     counters.tx_underruns = int'(value);
+    check_equal(counters.oof_events, expected_oof_events, "OOF_EVENTS in a snapshot");
+    check_equal(counters.rx_overflows, expected_rx_overflows, "RX_OVERFLOWS in a snapshot");
+    check_equal(counters.tx_underruns, expected_tx_underruns, "TX_UNDERRUNS in a snapshot");
+    expected_oof_events = 0;
+    expected_rx_overflows = 0;
+    expected_tx_underruns = 0;
   endtask
 
   // EXPECTED DECODER COUNTERS
@@ -1024,6 +1036,7 @@ module vouvray_fec_tb;
     check(value[IRQ_RX_OVERFLOW], "RX_OVERFLOW raised by a stall beyond the limit");
     check(u_sink.restarts == 1 && u_sink.last_frame_id == FIRST_ID + 1,
           $sformatf("output resumed at the next frame start (%0d restarts)", u_sink.restarts));
+    expected_rx_overflows = 1;
     take_snapshot(counters);
     check_equal(counters.rx_overflows, 1, "RX_OVERFLOWS");
     check_receive("backpressure");
@@ -1316,6 +1329,11 @@ module vouvray_fec_tb;
     register_read(ADDR_IRQ_STATUS, value);
     check(!value[IRQ_TX_UNDERRUN], "no TX_UNDERRUN after 16 pauses of 12 word times");
 
+    // Receive FEC goes off halfway through triplet 0 of FIRST_ID + 1, the last
+    // triplet that pp_rx is judged on, so the slice gates close after its
+    // read-out instead of two triplets later.
+    wait_rx(FIRST_ID + 1, TRIPLET_WORDS / 2);
+    set_receive_fec(1'b0);
     wait_output(FIRST_ID + 1, TRIPLET_WORDS - 1);
     check(u_sink.changed_bytes == 0, $sformatf("transmit FEC enabled mid-triplet: zero bytes changed (%0d)",
                                                u_sink.changed_bytes));
@@ -1324,9 +1342,6 @@ module vouvray_fec_tb;
     check_receive("fec_transmit");
     check_latency("fec_transmit");
     check_transmit("fec_transmit", FIRST_ID, FIRST_ID + 1);
-
-    // pp_rx is judged no further, so receive FEC goes off and the slice gates close after the drain
-    set_receive_fec(1'b0);
 
     // a pause of 2 us: fill frames, then the next frame in step
     cut_id = u_source.frame_id;
@@ -1343,6 +1358,7 @@ module vouvray_fec_tb;
     wait_loop_frame(u_line.monitor_id, 12000);
     register_read(ADDR_IRQ_STATUS, value);
     check(value[IRQ_TX_UNDERRUN], "TX_UNDERRUN raised by a pause beyond the limit");
+    expected_tx_underruns = 1;
     take_snapshot(counters);
     check_equal(counters.tx_underruns, 1, "TX_UNDERRUNS");
     check(u_line.tx_framing_errors == 0, "framing kept through the fill frames");
@@ -1490,6 +1506,7 @@ module vouvray_fec_tb;
     check_in_frame(1'b1, "while framing patterns are errored");
     wait_rx(FIRST_ID + 5, 200);
     check_in_frame(1'b0, "after four errored framing patterns");
+    expected_oof_events = 1;
     take_snapshot(counters);
     check_equal(counters.oof_events, 1, "OOF_EVENTS");
     register_read(ADDR_IRQ_STATUS, value);
