@@ -65,3 +65,67 @@ length test fails the codeword anyway. The engine-write compares of bank 0
 need a triplet with mixed correction counts in that bank, which the
 workload run does not yet give, and the longest-cycles and first-round
 survivors were not analysed. The slice's draw stays in the pending list.
+
+Survivors analysed again
+------------------------
+
+The draws of both levels were run again after the bench gained value checks
+of the line and FIFO event counters in every snapshot (``signoff run
+--only mutants -j 4``, same draw). The verdicts are unchanged, 26 of 30 and
+18 of 20 at the top and 28 of 30 and 17 of 20 in the slice, and coverage is
+unchanged (99.59% of lines and 99.17% of branches at the top, 98.97% and
+99.01% in the slice). The top mutant of an inverted ``OOF_EVENTS`` bit in
+``stat_counters`` is now caught by its value (read 2048, expected 0) in the
+first run that takes a snapshot, where before only the cycle parity of one
+register read in ``line_checks`` caught it. The new checks were seen to
+fail on that mutant, and on a scratch copy of the bench with a 2 us stall
+on both pointer-processor ports, which the counters must report.
+
+None of the survivors below was proved equivalent by sign-off. Each was
+analysed from the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Why no port shows it
+   * - top 13, ``tx_core.sv:57``, word count off by one while the transmit
+       FIFO is full
+     - When the undercount raises ``pp_tx_ready``, the FIFO frees a slot and
+       the queue pops a word in the same cycle, so at most four words are
+       held and none is lost. Only the cycles in which ready rises change,
+       and the interface specification gives ready an "only when" rule, not
+       a cycle. It is not equivalent, because ``pp_tx_ready`` differs.
+   * - top 97, slice 91 and 97, a correction bank's clean write dropped for
+       one entry
+     - An entry is always invalidated before any clean write in a bank's
+       use, and an entry left undecoded reads exactly as a clean one (no
+       mask, neither corrected nor failed).
+   * - top 101, ``decoder_slice_scheduler.sv:169``, ``!bank_switch`` stuck
+       at 1
+     - The bank switch comes at the next triplet's first byte, about 13,600
+       core cycles after the last parity word, and every decode ends within
+       the 3,000-cycle window (496 measured). Only a reframe could bring a
+       triplet start early, and reframing takes four errored frames.
+   * - slice 0 and 23, the double-root flag
+     - With Lambda1 = 0 and Lambda2 nonzero the locator has one double root
+       and a length of at least 2, so the found count (0 or 1) already
+       differs from the length and fails the codeword. The flag feeds only
+       the failure.
+   * - slice 111, ``first_round`` reset value
+     - It changes the slice's ``status_valid`` only between a slice reset
+       and the next read-out start, for a triplet that is not flagged, whose
+       status the top ignores. Every flagged read-out begins with a start,
+       which sets ``first_round``. The slice's own output differs, but the
+       top-level bench cannot reach it.
+   * - top 15, 23 and 29
+     - As above: the countdown reloads zeros, the B2 inversion cancels over
+       360 passes (17,280 words / 48), and the extra load in reset is
+       overwritten long before ``pp_rx_valid`` returns.
+
+The slice's longest-cycles mutants (28 and 92) are caught by ``workload``. A
+workload that made every bank entry go from corrected to clean was tried: it
+caught a fault planted in a scratch copy of the RTL but none of the
+clean-write survivors, and it cut the measured decode window from 496 to 316
+cycles, so the workload no longer ran at full load. It was not kept.
