@@ -37,7 +37,8 @@ Supply and bumps
 The top's grid, from the bottom up:
 
 - M1 and M2 rails on every row;
-- M5 and M6 straps at a pitch of 10.8 um over the top's cells;
+- M5 straps at a pitch of 5.4 um and M6 straps at 10.8 um over the top's
+  cells;
 - M7 straps (0.544 um) at 5.4 um over the whole block, the slices included,
   which join each slice's own M6 supply straps;
 - over each buffer RAM, M5 straps at 5.4 um joined to M6; over each parity
@@ -45,6 +46,10 @@ The top's grid, from the bottom up:
 - the mesh, M8 across and M9 up, 2.0 um straps with one VDD and one VSS strap
   every 10 um. The M9 VDD straps stand at x = 10.76 + 10k and the VSS straps
   at x = 7.16 + 10k (centres); M8 repeats these offsets in y.
+
+The core grid's straps stop 1.08 um short of each RAM, so no cell stands in
+that halo or in the row beyond it above and below a RAM (placement
+keep-outs). A rail there reaches no strap.
 
 Every M9 strap is a VDD or VSS pin. The block is fed at bumps, never over
 all of its straps. We ask for a square bump array of 40 um pitch with VDD
@@ -78,83 +83,72 @@ strap, 4 um apart, under the pad (``[power]`` sources of the top's sign-off
 configuration).
 
 The top's share of the static drop is 1.75% of each rail (12.25 mV at 0.7 V),
-because the drop inside a slice adds to it (Vouvray-FEC specification,
-section Power). We chose the pitch from a power estimate and a drop analysis
-of the placed top.
+and each slice holds 0.75% from its own pins (Vouvray-FEC specification,
+section Power). The bump pitch was chosen with an early power estimate of
+84 mW and a drop study of the placed top (run top-bumps-01), in which 40 um
+gave 1.36% and 60 um already 2.04%.
 
-Power estimate, typical corner:
+Sign-off's power run on the finished top, on the testbench's workload at
+the typical corner, gives each RAM instance its Liberty view's power plus
+the limits' ``macro_mw``, which sign-off adds to each instance:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 28 18 18 18 18
 
-   * - Part
-     - mW
-     - Source
-   * - Four slices
-     - 32.3
-     - 8.08 mW each on the testbench's workload, slice-route-05 sign-off
-   * - Twelve ``fakeram7_256x256``
-     - 36.0
-     - the specification's 3 mW each
-   * - Four ``fakeregfile_128x64``
-     - 6.0
-     - the specification's 1.5 mW each
-   * - Top cells (estimate)
-     - 10.0
-     - 7,521 um2 of cells (taps left out) in top-place-03 at the slice's
-       1.33 mW per 1,000 um2
-   * - Total
-     - 84.3
-     - 120 mA on each rail, 0.53 W/mm2 over the L-shaped outline
+   * - Macro
+     - Liberty (internal, switching, leakage)
+     - ``macro_mw``
+     - Sign-off figure
+     - Specification
+   * - ``fakeram7_256x256`` (12)
+     - 2.82 mW (2.69, 0.004, 0.13)
+     - 3.0 mW
+     - 5.82 mW
+     - 3 mW
+   * - ``fakeregfile_128x64`` (4)
+     - 5.52 mW (5.39, 0.004, 0.13)
+     - 1.5 mW
+     - 7.02 mW
+     - 1.5 mW
 
-Drop of the placed top (run top-bumps-01: OpenROAD's static analysis of
-top-place-03 at 0.7 V, with each instance at its share of the 84.3 mW, the
-top's cells by area, and M8 and M9 at sign-off's 0.01 kohm/um):
+The Liberty views are placeholders, so the sign-off figure overstates the
+specification's RAM power by 1.9 times for a buffer RAM and 4.7 times for a
+register file: 98 mW of RAM power in the run against 42 mW. The grid is
+designed to the sign-off figure. Each slice adds its own run's 8.47 mW, and
+the whole block draws about 149 mW.
+
+Drop by run, fed at the bumps above (sign-off, ``ir``):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Feed
+   * - Run
      - VDD
      - VSS
-   * - Every M9 strap
-     - 6.28 mV (0.90%)
-     - 5.91 mV (0.84%)
-   * - Bumps at 40 um
-     - 9.53 mV (1.36%)
-     - 9.41 mV (1.34%)
-   * - Bumps at 60 um
-     - 14.3 mV (2.04%)
-     - 13.5 mV (1.93%)
-   * - Bumps at 80 um
-     - 22.6 mV (3.23%)
-     - 20.9 mV (2.99%)
+   * - top-route-08
+     - 5.48%
+     - 5.28%
+   * - top-route-09 (RAM macro grids, denser M7 and mesh)
+     - 2.05% (14.4 mV)
+     - 2.42% (16.9 mV)
+   * - top-route-10 (M5 at 5.4 um, keep-outs by the RAMs)
+     - 1.38% (9.68 mV)
+     - 1.40% (9.78 mV)
 
-The mesh is thin for its current. An M9 strap of 1.6 um has about 0.25 ohm
-per um in sign-off, so the lateral drop from bump to load grows quickly with
-the pitch, and 60 um already misses the limit. Even fed over every strap the
-lower grid takes 0.9%, most of it at the four parity RAMs in the east strip,
-the worst spot on both rails. The columns are placed so that one runs over
-those RAMs (x = 368.76). At 40 um the drop scales with current and reaches
-the limit at about 108 mW, 28% above the estimate. In a trial of an earlier
-80 um array, five points a bump gave the same drop as a 16 um square source
-within 1% (18.4 against 18.2 mV).
-
-These figures rest on the specification's RAM power, and they were too low
-for the register files. Sign-off's power run on the finished top
-(top-route-08) takes the RAMs' power from their Liberty views: 2.8 mW for
-each ``fakeram7_256x256`` and 5.5 mW for each ``fakeregfile_128x64``,
-149.3 mW in all. With the grid of that run (mesh of 1.6 um straps every
-20 um, M7 every 10.8 um, one M5 strap at most over a register file),
-sign-off read 5.48% on VDD and 5.28% on VSS, at the parity register files.
-The grid above was derived from that result with the same study on the
-placed top and sign-off's instance powers
-(``runs/vouvray_fec_09_supply_grid.rst``). The RAM figures remain
-estimates, because the RAMs' views are placeholders. Any change to the mesh
-(pitch, offsets or the notch's edge) moves the straps, and the source points
-must then be written again.
+On top-route-10 the worst spots on both rails are at the parity
+generator's clock buffers beside the register files in the east strip. The
+drop inside a slice is 0.33% (2.34 mV, slice-route-07), fed over all of its
+M6 straps. At the top the slice is fed only where the top's M7 straps cross
+those straps, every 5.4 um. A study of the slice fed at those crossings
+reads 4% to 5% above one fed along its whole straps, so its own drop is
+about 0.35%. Even on top of the top's worst drop anywhere the sum is
+1.75%, within the 2.5% of each rail. The bump study that chose the grid is
+described in ``runs/vouvray_fec_10_supply_and_clock.rst``. The RAM figures
+remain estimates, because the RAMs' views are placeholders. Any change to
+the mesh (pitch, offsets or the notch's edge) moves the straps, and the
+source points must then be written again.
 
 Clocks
 ------
