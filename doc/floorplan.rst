@@ -283,8 +283,12 @@ Top signals use M2 to M7, and clock nets M4 to M7. The slices obstruct M1 to
 M6, so only M7 crosses them. M8 and M9 carry the supply mesh alone.
 
 * M1 and M2 rails follow the rows.
-* M5 (0.12 um) and M6 (0.288 um) straps at a 10.8 um pitch feed the top's
-  cells.
+* M5 straps (0.12 um) at a 5.4 um pitch and M6 straps (0.288 um) at
+  10.8 um feed the top's cells. The rails reach M5 only where a strap
+  crosses them, so every rail meets a strap of each net within 5.4 um.
+* The core grid's straps stop 1.08 um (the RAM grids' halo) short of each
+  RAM, so placement keep-outs cover that halo and one row more above and
+  below, and no cell stands on a rail that reaches no strap.
 * The RAMs' M4 supply rails join M5 straps of their own: every 5.4 um over a
   buffer RAM, and every 2.16 um over a parity register file, which also gets
   M6 and M7 straps at 2.16 um joined to M8. A register file draws 5.5 mW on
