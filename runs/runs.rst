@@ -289,3 +289,13 @@ the mutant runs of both levels are recorded in ``vouvray_fec_04_mutants.rst``.
      - 0
      - 8,266.9
      - stronger supply grid; SIGNOFF FAIL, 28 passed: IR drop 2.05% (VDD) and 2.42% (VSS); see vouvray_fec_09_supply_grid.rst
+   * - top-route-10
+     - vouvray_fec
+     - finish, GDS, sign-off of the layout checks
+     - +46.8 (flat)
+     - 0
+     - +17.5 (flat, FF)
+     - 0
+     - 0
+     -
+     - RAM keep-outs, M5 every 5.4 um, no tree wait, trees padded at their latest register; IR drop 1.38% (VDD) and 1.40% (VSS), skew across the block 73.0 ps; see vouvray_fec_10_supply_and_clock.rst

@@ -84,12 +84,14 @@ macros,antenna``, before the slice's own run stood in that build)::
     FAIL  ir           2 of 3 items passed, 2615 s
           fail pending/*: nothing fails under the pending row vouvray_fec:ir: remove the row
     PASS  routing      6 of 6 items passed, 2998 s
+    PASS  drc          3 of 3 items passed, 3346 s
 
 The drop was 9.68 mV (1.38%) on VDD and 9.78 mV (1.40%) on VSS, both at the
 parity generator's clock buffers beside the register files. That run had no
 slice run to take the slices' power from, so it drew 115 mW, not 149. The
 study gave the same worst spots with and without the slices' 34 mW (within
-0.01 mV). The pending row was removed.
+0.01 mV). The pending row was removed. A clean checkout rebuilt at
+eight threads gives the same top DEF and GDS, byte for byte.
 
 .. list-table::
    :header-rows: 1
