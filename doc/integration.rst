@@ -579,10 +579,10 @@ PASS, slice-route-07).
   so RAM timing at those corners, and RAM power, are estimates.
 - The top's Liberty views model it as one cell with the slices' own models
   inside, in the functional mode.
-- The SDC files source the sign-off command's SDC procedures
-  (``/opt/signoff/sdc.tcl``) for the budgets that count from the mean clock
-  arrival, so a chip tool needs those procedures or the delays that they
-  resolve to (Clocks).
+- The project's SDC files source the sign-off command's SDC procedures for
+  the budgets that count from the mean clock arrival. The standalone SDCs
+  of the hand-off carry the delays that those procedures resolve to, per
+  corner (Hand-off files).
 - The top's GDS is merged by KLayout from the finished DEF, the kit's cell
   layouts and the slice's own GDS. The kit has no layout for the RAMs, so
   the GDS holds an empty cell of each RAM's name at each placement, and the
@@ -596,28 +596,60 @@ PASS, slice-route-07).
 Hand-off files
 --------------
 
-``make handoff`` builds every view of both levels and gathers them in
-``build/handoff/LEVEL/``.
+``make handoff`` gathers every view of both levels from the finished
+layouts in ``build/handoff/LEVEL/`` and writes ``build/handoff/manifest.txt``,
+which gives the commit, the checksum of each level's finish stamp (whose
+chain of stage stamps covers every input of the layout), and each file's
+size, SHA-256 and origin. ``make signoff`` ends with it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 32 44 24
 
-   * - View
-     - Files
-   * - GDS
-     - ``LEVEL.gds``
-   * - LEF
-     - ``LEVEL.lef``
-   * - Liberty
-     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, one
-       corner each, functional mode
-   * - Netlist
-     - ``LEVEL.v``, the finish stage's netlist
-   * - SPEF
-     - ``LEVEL.spef``, extracted from the finished layout
-   * - SDC
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-   * - Clock report
-     - ``vouvray_fec/clock_report.txt``, arrivals at the nine regional gates
-       and skew per region
+   * - File
+     - Contents
+     - Made by
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - routed and filled database, and its DEF
+     - finish stage
+   * - ``LEVEL.v``
+     - final netlist
+     - finish stage
+   * - ``LEVEL.spef``
+     - extracted parasitics; the finish stage extracts once with one rules
+       file, which serves every corner
+     - finish stage
+   * - ``LEVEL.gds``
+     - the slice's layout; the top's, merged with the slice's, with the RAMs
+       as empty cells
+     - ``make LEVEL-gds``
+   * - ``LEVEL.lef``
+     - abstract; the top's leaves the notch open
+     - ``make LEVEL-views``
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of each corner, each written in a session of its own,
+       functional mode
+     - ``make LEVEL-views``
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the project's constraints of each mode. They source the SDC
+       procedures of the sign-off command, which a chip flow does not have.
+     - source
+   * - ``LEVEL.MODE.CORNER.sdc`` (func or shift, slow or fast)
+     - constraints that stand alone: written by the timer from the routed
+       design with propagated clocks, every port delay against a clock's
+       arrival resolved to a number at that corner, read back in a fresh
+       session without the sign-off procedures. They are more pessimistic
+       than the project's constraints by the reconvergence credit that a
+       plain number cannot carry, at most 46 ps at the top on top-route-09.
+     - ``make LEVEL-handoff-sdc``
+   * - ``vouvray_fec/clock_report_slow.txt``
+     - arrival at the nine regional gates, minimum and maximum insertion,
+       skew in each slice, in the parity generator's region, among the top's
+       own leaves and across the block, SS with OCV, limits judged
+     - ``make flat-clocks``
+   * - ``vouvray_fec/clock_report_fast.txt``
+     - the same rows at FF, figures only
+     - ``make flat-clocks``
+
+A chip flow should take the standalone SDCs. The project's SDCs are handed
+off as the source of the constraints.
