@@ -45,6 +45,18 @@ top-route-09 it read 15.2 mV (VDD) and 22.2 mV (VSS) against sign-off's
 14.4 and 16.9 mV, at the same two spots. Its five point sources a bump are
 smaller than sign-off's 2 um squares, so it reads high.
 
+RAM power in the runs
+---------------------
+
+Sign-off's power run (``power/instances.tsv``) gives each
+``fakeram7_256x256`` 2.82 mW from its Liberty view (2.69 internal, 0.13
+leakage, under 0.01 switching) and each ``fakeregfile_128x64`` 5.52 mW
+(5.39, 0.13 and under 0.01). The drop analysis then adds the limits'
+``macro_mw`` to each instance (``signoff help layout``), 3.0 and 1.5 mW, so
+a buffer RAM carries 5.82 mW and a register file 7.02 mW, against the
+specification's 3 and 1.5 mW: 1.9 and 4.7 times as much, 98 mW of RAM
+power in all against 42. The grid is designed to the sign-off figure.
+
 Fixes, in one layout (top-route-10)
 -----------------------------------
 
