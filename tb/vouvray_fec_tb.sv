@@ -797,6 +797,63 @@ module vouvray_fec_tb;
     check_transmit("workload", TX_ID, u_source.frame_id - 1);
   endtask
 
+  // RARE POSITIONS
+  // Positions 83 and 161 to 163 hold plain data only in local index 0, so
+  // random planting almost never reaches them. In the loopback run,
+  // tributaries 0 to 3 carry each of these positions alone and each pair of
+  // them instead, with position 163 in every slice and in both banks. In
+  // triplet 1 byte 90 is B2, so position 163 there keeps only its last bit
+  // (the MSB of byte 91). An error value is cut to the bits of plain data bytes.
+  localparam int RARE_PATTERNS = 10;
+
+  // frame offset, triplet, tributary, error count, first and second position
+  localparam int RARE_TABLE [RARE_PATTERNS][6] = '{
+    '{0, 1, 0, 1, 163, 0},
+    '{0, 1, 1, 2, 83, 163},
+    '{0, 1, 2, 2, 161, 162},
+    '{0, 1, 3, 1, 83, 0},
+    '{0, 2, 0, 2, 83, 162},
+    '{0, 2, 1, 1, 162, 0},
+    '{0, 2, 2, 2, 161, 163},
+    '{0, 2, 3, 2, 162, 163},
+    '{1, 0, 1, 1, 161, 0},
+    '{1, 0, 3, 2, 83, 161}
+  };
+
+  int rare_planted = 0;
+
+  function automatic symbol_t plain_bits(int k, int t, int m);
+    symbol_t mask;
+    int bit_index;
+    mask = '0;
+    for (int q = 0; q < symbol_width; q++) begin
+      bit_index = 9*(243 - m) + (8 - q);
+      if (byte_kind[codeword_position(k, t, bit_index / 8)] == KIND_DATA) mask[q] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic void plant_rare_positions(int id);
+    symbol_t mask;
+    symbol_t value;
+    int k;
+    int t;
+    int m;
+    for (int r = 0; r < RARE_PATTERNS; r++) begin
+      k = RARE_TABLE[r][1];
+      t = RARE_TABLE[r][2];
+      for (int e = 0; e < RARE_TABLE[r][3]; e++) begin
+        m = RARE_TABLE[r][4 + e];
+        mask = plain_bits(k, t, m);
+        check(mask != '0, $sformatf("position %0d of tributary %0d, triplet %0d holds plain data", m, t, k));
+        if (mask == '0) continue;
+        do value = random_symbol() & mask; while (value == '0);
+        add_symbol_error(id + RARE_TABLE[r][0], k, t, m, value);
+        rare_planted++;
+      end
+    end
+  endfunction
+
   // Encoder to decoder through the transmitter, with every class of error of
   // up to two symbols, in data and parity alike. THRESHOLD is 0, so a
   // triplet is corrected only when no codeword failed. The next two
@@ -808,12 +865,14 @@ module vouvray_fec_tb;
     set_threshold(0);
     wait_rx(FIRST_ID, 200);
     for (int k = 1; k < 3; k++)
-      for (int t = 0; t < TRIBUTARIES; t++) plant_class(FIRST_ID, k, t, (t + 4*k) % 11);
-    for (int t = 1; t < TRIBUTARIES; t += 2) plant_class(FIRST_ID + 1, 0, t, (t + 5) % 11);
+      for (int t = 4; t < TRIBUTARIES; t++) plant_class(FIRST_ID, k, t, (t + 4*k) % 11);
+    for (int t = 5; t < TRIBUTARIES; t += 2) plant_class(FIRST_ID + 1, 0, t, (t + 5) % 11);
+    plant_rare_positions(FIRST_ID);
     arm_receive_fec();
     wait_output(FIRST_ID + 1, TRIPLET_WORDS + 2000);
     take_snapshot(counters);
     for (int c = 0; c < 11; c++) check(class_counts[c] > 0, $sformatf("error class %0d planted %0d times", c, class_counts[c]));
+    check_equal(rare_planted, 16, "loopback: symbol errors planted at positions 83 and 161 to 163");
     check_receive("loopback");
     check_latency("loopback");
     check_decoder_counters(counters, 0.0, $realtime, "loopback");
