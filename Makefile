@@ -697,18 +697,18 @@ model-exhaustive:
 
 # BENCH
 # Every run of the top's testbench, with the kit's cell models for the
-# clock gates that the RTL instantiates.
+# clock gates that the RTL instantiates. The simulator can exit 0 on a run
+# that ends in BENCH FAIL, so each run is judged by its log.
 bench_files = $(call json,design.json,["files"]) $(call json,design.json,["bench"]["files"]) \
 	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: bench
 bench:
-	@set -e; \
-	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
-	while read -r run; do \
+	@mkdir -p $(BUILD)/bench; status=0; \
+	for run in $$(python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]'); do \
 		echo "run $$run"; \
-		$(call simulate,$(bench_files),$(call json,design.json,["bench"]["top"]),$$run +period_ns=1.0); \
-	done
+		( $(call bench_run,$$run,$(BUILD)/bench/$${run#+test=}.log,^BENCH ) ) || status=1; \
+	done; [ $$status -eq 0 ]
 
 # A run of the bench that ends in BENCH PASS, its log in $(2).
 # $(1) plusargs, $(2) log, $(3) lines of the log to show
