@@ -41,6 +41,9 @@ and they set the campaign's length. The same fault of the root search
 list 251 missed patterns and 123 triplets with wrong counters and end in
 BENCH FAIL.
 
-Weakness found: with that fault, the eleven runs of the sign-off bench and
-the golden run all passed, because they almost never plant errors at
-positions 83 and 161 to 163. Only the campaign, outside CI, caught it.
+With that fault, the eleven runs of the sign-off bench and the golden run
+all passed at first, because they almost never planted errors at positions
+83 and 161 to 163. The ``loopback`` run now plants each of the four alone
+and each pair of them in tributaries 0 to 3 of three triplets, and the
+fault ends the sign-off bench in BENCH FAIL (609 wrong bytes, 157
+corrected symbols against 786), with coverage and mutant verdicts unchanged.
