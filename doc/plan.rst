@@ -780,8 +780,10 @@ Run                   Pass condition
                       ``FIGURE codeword_cycles N`` (at most 31); gives the
                       activity for power
 ``loopback``          encoder-to-decoder loopback with every class of up to two
-                      symbol errors per codeword, at data and parity positions:
-                      every data byte corrected, counters as expected
+                      symbol errors per codeword, at data and parity positions,
+                      and each of positions 83 and 161 to 163 (plain data only
+                      in tributaries 0 to 3) alone and in pairs: every data
+                      byte corrected, counters as expected
 ``uncorrectable``     three or more errors: codewords counted as failed and
                       their bytes left as received; the syndrome pattern
                       (0, X, X^2, X^3) made by four wrong parity symbols counts
