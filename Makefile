@@ -801,30 +801,81 @@ signoff:
 
 # CI
 # Every step runs, whatever failed before it; the closing line counts them.
+# The slice's flow and the steps that read it come first, as the longest
+# chain that must keep its order, with its short checks ahead of the early
+# runs, then the mutant runs, the longest steps.
 TEST_STEPS := \
-	signoff-design-vouvray_fec \
-	signoff-design-decoder_slice \
-	signoff-mutants-vouvray_fec \
-	signoff-mutants-decoder_slice \
-	signoff-coverage-vouvray_fec \
-	signoff-coverage-decoder_slice \
-	model-tests \
 	decoder_slice-place \
 	decoder_slice-equiv \
-	signoff-early-decoder_slice \
-	signoff-early-vouvray_fec \
 	check-flow-case \
 	check-floorplan-decoder_slice \
 	check-floorplan-case \
+	signoff-early-decoder_slice \
+	check-utilization-case \
+	merge-gds-slice-case \
+	signoff-early-vouvray_fec \
+	signoff-mutants-vouvray_fec \
+	signoff-mutants-decoder_slice \
+	signoff-design-vouvray_fec \
+	signoff-design-decoder_slice \
+	signoff-coverage-vouvray_fec \
+	signoff-coverage-decoder_slice \
+	model-tests \
 	reset-xcheck \
 	reset-xcheck-case \
-	check-utilization-case \
 	merge-gds-case \
-	merge-gds-slice-case
+	bench-golden \
+	bench-golden-case
+
+# Steps run side by side, each started in the order above once its group is
+# idle and its cores are free. Steps that write folders of their own and
+# read nothing that another step makes form a group each. Every other step
+# goes into the flow group, because each make call rewrites the flow's content
+# stamps in place.
+CI_CORES ?= $(shell nproc)
+CI_LOGS := $(BUILD)/ci
+ci_own_group := signoff-mutants-vouvray_fec signoff-mutants-decoder_slice signoff-design-vouvray_fec \
+	signoff-design-decoder_slice signoff-coverage-vouvray_fec signoff-coverage-decoder_slice model-tests \
+	reset-xcheck reset-xcheck-case merge-gds-case
+
+# A step counts the cores that it keeps busy: a mutant run its own -j, a
+# sign-off run without -j what it used on average, because it takes every
+# core only for short spells, a Python step one, and the steps of the
+# router, simulator and equivalence checker THREADS. The top's mutant run,
+# the longest step, gets 8 of every 15 cores and the slice's 4.
+ci_share = $(shell echo $$(( $(CI_CORES) * $(1) / 15 > 0 ? $(CI_CORES) * $(1) / 15 : 1 )))
+ci_mutant_cores_vouvray_fec = $(call ci_share,8)
+ci_mutant_cores_decoder_slice = $(call ci_share,4)
+
+ci_cores_signoff-mutants-vouvray_fec = $(ci_mutant_cores_vouvray_fec)
+ci_settings_signoff-mutants-vouvray_fec = MUTANT_CORES=$(ci_mutant_cores_vouvray_fec)
+ci_cores_signoff-mutants-decoder_slice = $(ci_mutant_cores_decoder_slice)
+ci_settings_signoff-mutants-decoder_slice = MUTANT_CORES=$(ci_mutant_cores_decoder_slice)
+ci_cores_signoff-early-decoder_slice := 3
+ci_cores_signoff-early-vouvray_fec := 3
+ci_cores_signoff-design-vouvray_fec := 3
+ci_cores_signoff-design-decoder_slice := 2
+ci_cores_signoff-coverage-vouvray_fec := 3
+ci_cores_signoff-coverage-decoder_slice := 2
+ci_cores_model-tests := 1
+ci_cores_merge-gds-case := 1
+ci_cores_merge-gds-slice-case := 1
+
+# The golden run and its case share the simulator's build folder, so they
+# form one group.
+ci_group_bench-golden := golden
+ci_group_bench-golden-case := golden
+ci_cores_bench-golden := 2
+ci_cores_bench-golden-case := 2
+
+# NAME:CORES:GROUP[:SETTINGS] for the runner
+ci_step = $(1):$(or $(ci_cores_$(1)),$(THREADS)):$(or $(ci_group_$(1)),$(if $(filter $(1),$(ci_own_group)),$(1),flow))$(if \
+	$(ci_settings_$(1)),:$(ci_settings_$(1)))
 
 .PHONY: test
 test:
-	@$(MAKE) --no-print-directory run-steps STEPS='$(TEST_STEPS)'
+	@python3 scripts/run_steps.py --cores $(CI_CORES) --logs $(CI_LOGS) --make '$(MAKE)' \
+		$(foreach step,$(TEST_STEPS),$(call ci_step,$(step)))
 
 .PHONY: run-steps
 run-steps:
