@@ -15,16 +15,16 @@ decoder_slice,timed_endpoints,35748
 decoder_slice,wire_length_um,211534
 vouvray_fec,bench_codeword_cycles,31
 vouvray_fec,bench_decode_cycles,496
-vouvray_fec,cell_area_um2,8266.89
+vouvray_fec,cell_area_um2,8210.22
 vouvray_fec,core_area_um2,188940
 vouvray_fec,die_area_um2,192715
 vouvray_fec,excepted_endpoints,4448
 vouvray_fec,exceptions,11
-vouvray_fec,hold_slack_ns,0.017398
+vouvray_fec,hold_slack_ns,0.017709
 vouvray_fec,max_delays_ns,14.215
 vouvray_fec,period_ns,1
-vouvray_fec,power_mw,149.386
-vouvray_fec,setup_slack_ns,0.04343
+vouvray_fec,power_mw,149.336
+vouvray_fec,setup_slack_ns,0.055421
 vouvray_fec,synth_cells,39676
 vouvray_fec,timed_endpoints,62292
-vouvray_fec,wire_length_um,595011
+vouvray_fec,wire_length_um,584352
