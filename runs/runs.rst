@@ -297,5 +297,15 @@ the mutant runs of both levels are recorded in ``vouvray_fec_04_mutants.rst``.
      - +17.5 (flat, FF)
      - 0
      - 0
-     -
+     - 8,210.2
      - RAM keep-outs, M5 every 5.4 um, no tree wait, trees padded at their latest register; IR drop 1.38% (VDD) and 1.40% (VSS), skew across the block 73.0 ps; see vouvray_fec_10_supply_and_clock.rst
+   * - release-01
+     - both
+     - make signoff from a clean checkout (slice-route-07 and top-route-10 rebuilt)
+     - +93.0 slice, +55.4 top (sign-off); +46.8 (flat)
+     - 0
+     - +15.4 slice, +17.7 top (sign-off); +17.5 (flat, FF)
+     - 0
+     - 0
+     - 6,145.7 slice, 8,210.2 top
+     - SIGNOFF PASS at both levels, own checks 21 of 21; see vouvray_fec_12_release_run.rst
