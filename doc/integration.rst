@@ -8,8 +8,9 @@ from bumps over the block onto its M8 and M9 supply mesh, and reaches its
 signal pins on the west, south and east edges of the lower leg. These notes
 give what chip integration needs. Port timing is specified in Vouvray-FEC
 interface, section Top-level ports, and the floorplan in Top-level
-floorplan. Figures of the top come from run top-route-09 and those of the
-slice from slice-route-07 (Runs), unless a section says otherwise.
+floorplan. Figures of the top come from run release-01 (the layout
+top-route-10) and those of the slice from slice-route-07, which release-01
+rebuilt byte for byte (Runs), unless a section says otherwise.
 
 Outline and notch
 -----------------
@@ -171,31 +172,30 @@ LEF marks every pin, clock pins included, as ``USE SIGNAL``.
      - south, x = 217.07, M5
      - 1.000 ns, 10 ns
      - 30 ps, 10 ps
-     - 447.7 / 337.7 / 274.8
+     - 427.4 / 321.3 / 260.7
      - the mean arrival
    * - ``rx_clk``
-     - west, y = 127.98, M4
+     - west, y = 127.12, M4
      - 3.215 ns, 10 ns
      - 100 ps, 10 ps
-     - 191.0 / 145.0 / 119.3
+     - 192.0 / 146.3 / 120.6
      - the pin
    * - ``tx_clk``
-     - west, y = 119.24, M4
+     - west, y = 125.48, M4
      - 3.215 ns, 10 ns
      - 100 ps, 10 ps
-     - 290.3 / 225.8 / 188.8
+     - 255.3 / 197.6 / 164.2
      - the pin
    * - ``reg_clk``
-     - south, x = 133.36, M5
+     - south, x = 141.42, M5
      - 10 ns, 10 ns
      - 300 ps, 10 ps
-     - 143.8 / 109.3 / 89.8
+     - 147.4 / 111.8 / 91.8
      - the mean arrival
 
 The four clocks are asynchronous to each other. The arrivals are those of
-sign-off's clock check on top-route-09. The spread of the port
-registers about the mean is at most 15.2 ps on ``core_clk`` and 5.5 ps on
-the other clocks at the slow corner. Because the pointer-processor and
+sign-off's clock check in release-01. The port registers lie at most
+12.9 ps from the mean (sign-off's ``port_skew_ns``). Because the pointer-processor and
 register budgets count from the mean arrival, the chip must balance its
 ``core_clk`` and ``reg_clk`` trees to the pointer processor and the register
 host against these arrivals, not against the pins. The SerDes sends
@@ -223,34 +223,37 @@ sign-off's derates:
    :widths: 50 25 25
 
    * - Item
-     - top-route-09
+     - release-01
      - Limit
    * - Trunk arrival at the eight slice gates
-     - 236.3 ps (225.0 nominal)
+     - 238.9 ps (227.5 nominal)
      - 250 ps
    * - Trunk arrival at the parity gate
-     - 214.9 ps (204.7 nominal)
+     - 217.2 ps (206.8 nominal)
      - 250 ps
    * - Spread of the nine gates
-     - 21.4 ps
+     - 21.7 ps
      - 30 ps
-   * - Insertion to any ``core_clk`` register
-     - 496.0 ps
+   * - Insertion to any ``core_clk`` register, latest and earliest
+     - 463.7 ps, 377.3 ps
      - 595 ps
    * - Skew within a slice
      - 40.4 ps
      - 80 ps
+   * - Skew in the parity generator's region, among the top's own leaves
+     - 19.7 ps, 49.1 ps
+     - 100 ps
    * - Skew across the block
-     - 94.6 ps
+     - 73.0 ps (64.1 ps at FF)
      - 100 ps
    * - Insertion and skew of ``rx_clk``
-     - 211.4 ps, 27.6 ps
+     - 214.3 ps, 27.8 ps
      -
    * - Insertion and skew of ``tx_clk``
-     - 317.9 ps, 30.5 ps
+     - 269.5 ps, 30.1 ps
      -
    * - Insertion and skew of ``reg_clk``
-     - 155.6 ps, 15.1 ps
+     - 158.5 ps, 17.3 ps
      -
 
 Slice gate enable
@@ -265,43 +268,38 @@ setup budget. In the top the enable is launched by a register of the top's
 own tree, whose clock arrives later than the slice pins', so the enable is
 late enough with margin, and the margin is smallest at the fast corner.
 
-Flat timing of top-route-09 (``make flat-slice-enable``, routed netlists and
+Flat timing of release-01 (``make flat-slice-enable``, routed netlists and
 extracted parasitics of both levels, sign-off derates, less the common-path
 derate pessimism) gives, in ps after the edge at the slice's clock pin:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 28 28 28
 
    * - Slice
      - Slow, earliest enable
-     - Slow, without derates
      - Fast, earliest enable
      - Setup slack at the gate, slow
    * - ``u_slice0``
-     - 351.0
-     - 380.7
-     - 186.3
-     - 474.4
+     - 373.6
+     - 196.0
+     - 449.1
    * - ``u_slice1``
-     - 361.8
-     - 392.0
-     - 192.0
-     - 462.1
+     - 361.7
+     - 190.6
+     - 454.6
    * - ``u_slice2``
-     - 357.5
-     - 387.5
-     - 189.7
-     - 467.9
+     - 377.3
+     - 197.6
+     - 445.6
    * - ``u_slice3``
-     - 365.9
-     - 396.4
-     - 194.4
-     - 457.5
+     - 364.7
+     - 191.8
+     - 459.4
 
 The flat run does not report the latest enable arrival against the 750 ps
 figure. It checks the same bound as setup at the bank gate, which leaves
-457.5 ps at the slow corner and 701.0 ps at the fast one.
+445.6 ps at the slow corner and 698.1 ps at the fast one.
 
 Signal pins
 -----------
@@ -310,7 +308,7 @@ Every signal pin is a shape 0.024 um wide and 0.084 um deep at the die
 edge, on M4 on the west and east edges and on M5 on the south edge. The top
 has 324 signal pins. The north edge, the west edge of the upper leg and the
 notch's edges take none. Positions are in um from the southwest corner
-(top-route-09).
+(release-01).
 
 .. list-table::
    :header-rows: 1
@@ -323,33 +321,33 @@ notch's edges take none. Positions are in um from the southwest corner
    * - west
      - M4
      - ``tx_data[31:0]``
-     - y = 10.1 to 234.1
+     - y = 121.9 to 126.9
    * - west
      - M4
      - ``tx_clk``
-     - y = 119.24
+     - y = 125.48
    * - west
      - M4
      - ``rx_frame``, ``rx_clk``, ``rx_data[31:0]``
-     - y = 127.8 to 133.2
+     - y = 127.0 to 133.0
    * - east
      - M4
      - ``pp_rx_data[31:0]``, ``pp_rx_frame``, ``pp_rx_valid``,
        ``pp_rx_ready``
-     - y = 19.6 to 25.7
+     - y = 17.5 to 24.4
    * - east
      - M4
      - ``pp_tx_data[31:0]``, ``pp_tx_frame``, ``pp_tx_valid``,
        ``pp_tx_ready``
-     - y = 92.8 to 128.2
+     - y = 90.3 to 128.7
    * - south
      - M5
      - ``rx_reset_n``
-     - x = 101.20
+     - x = 96.68
    * - south
      - M5
      - ``scan_in[47:0]`` and ``scan_out[47:0]``, each pair side by side
-     - x = 117.0 to 354.4
+     - x = 117.0 to 301.0
    * - south
      - M5
      - ``reg_clk``, ``reg_reset_n``, ``reg_req``, ``reg_write``,
@@ -359,11 +357,11 @@ notch's edges take none. Positions are in um from the southwest corner
    * - south
      - M5
      - ``core_reset_n``
-     - x = 144.20
+     - x = 142.09
    * - south
      - M5
      - ``scan_en``
-     - x = 177.23
+     - x = 175.50
    * - south
      - M5
      - ``core_clk``
@@ -371,7 +369,7 @@ notch's edges take none. Positions are in um from the southwest corner
    * - south
      - M5
      - ``tx_reset_n``
-     - x = 325.16
+     - x = 313.74
    * - south
      - M5
      - unread inputs ``reg_addr[1:0]``, ``reg_wdata[15:10]``
@@ -459,7 +457,7 @@ clock domain. Chain 8s + c is chain c of slice s, followed by a segment of
 eight ``core_clk`` flops of the top that carries it from the array centre to
 its pin. Chains 32 to 47 hold the top's other flops. The lengths below are
 those of the routed netlists, traced by the project's shift simulation
-(``tests/scan_shift``), which shifted every chain of top-route-09, with the
+(``tests/scan_shift``), which shifted every chain of release-01, with the
 slice-route-07 netlist in each slice, without a fault.
 
 .. list-table::
@@ -544,7 +542,7 @@ mode.
      - slice-route-07 sign-off: clock 2.41, registers 5.83, logic 0.23
    * - Top cells
      - 17.5
-     - top-route-09 sign-off: clock 4.79, registers 10.80, logic 1.95
+     - release-01 sign-off: clock 4.81, registers 10.81, logic 1.87
    * - Twelve ``fakeram7_256x256``
      - 33.9
      - their Liberty view, 2.82 mW each, estimate
@@ -555,23 +553,21 @@ mode.
      - 107.4
      - sum of the rows above
    * - Block as sign-off reports it
-     - 149.4
-     - top-route-09 sign-off, 60.5 uJ over the workload
+     - 149.3
+     - release-01 sign-off, 60.5 uJ over the workload
 
-The sign-off figure is 42.0 mW above the sum of its parts. That is exactly
-the per-macro power that the top's sign-off limits list for the RAMs (3 mW
-for each ``fakeram7_256x256``, 1.5 mW for each ``fakeregfile_128x64``), so
-we read it as sign-off counting each RAM at both figures. A chip power
-budget should take one figure per RAM. Both rest on placeholder views and
-remain estimates.
+The sign-off figure is 42.0 mW above the sum of its parts. Sign-off adds
+the per-macro power of the top's limits (3 mW for each
+``fakeram7_256x256``, 1.5 mW for each ``fakeregfile_128x64``) to each RAM
+instance on top of its Liberty view, so each RAM counts at both figures
+(Supply and bumps). A chip power budget should take one figure per RAM.
+Both rest on placeholder views and remain estimates.
 
 Views and what they rest on
 ---------------------------
 
-The top is not signed off. Its sign-off of top-route-09 gives SIGNOFF FAIL
-on static IR drop alone (2.05% on VDD and 2.42% on VSS, against 1.75%), and
-every other check passes or does not apply. The slice signs off (SIGNOFF
-PASS, slice-route-07).
+Both levels sign off: release-01 gave SIGNOFF PASS on the slice and on the
+top from one clean ``make signoff``, with every project check passing.
 
 - The RAMs (``fakeram7_256x256``, ``fakeregfile_128x64``) are the kit's
   placeholders. They have a LEF, one typical Liberty view and no layout. The
@@ -640,7 +636,8 @@ size, SHA-256 and origin. ``make signoff`` ends with it.
        arrival resolved to a number at that corner, read back in a fresh
        session without the sign-off procedures. They are more pessimistic
        than the project's constraints by the reconvergence credit that a
-       plain number cannot carry, at most 46 ps at the top on top-route-09.
+       plain number cannot carry, at most 46 ps at the top on top-route-09
+       (the check compares every port's slack in each run).
      - ``make LEVEL-handoff-sdc``
    * - ``vouvray_fec/clock_report_slow.txt``
      - arrival at the nine regional gates, minimum and maximum insertion,
