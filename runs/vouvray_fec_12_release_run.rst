@@ -106,4 +106,5 @@ release-01, on its build, from a checkout beside the locked limits:
       PASS  record       16 of 16 items passed, 0 s
       SIGNOFF PASS decoder_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-- ``signoff/vouvray_fec.toml`` at commit cf52c37: started after release-01; it had not ended when this record was written.
+- ``signoff/vouvray_fec.toml`` at commit cf52c37: stopped before it ended (every finished check passed, with routing, levels, goals and record not yet reported), so it has no verdict.
+
