@@ -308,4 +308,4 @@ the mutant runs of both levels are recorded in ``vouvray_fec_04_mutants.rst``.
      - 0
      - 0
      - 6,145.7 slice, 8,210.2 top
-     - SIGNOFF PASS at both levels, own checks 21 of 21; see vouvray_fec_12_release_run.rst
+     - SIGNOFF PASS at both levels, own checks 21 of 21; signoff run --release SIGNOFF PASS on both levels; see vouvray_fec_12_release_run.rst

@@ -93,6 +93,13 @@ with the failing case of each, and the closing line read
 The one changed file is ``runs/signoff.csv``, which the record had just
 written.
 
+Each corner's Liberty view of the slice is written in a session of its
+own, because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold misses at the top. In the views of this run
+the arc from ``core_clk`` to ``status_done`` starts at 367.7 ps in the slow
+view, 265.2 ps in the typical and 206.1 ps in the fast one, so the fast
+view carries its own corner's delays.
+
 Release runs
 ------------
 
@@ -106,5 +113,21 @@ release-01, on its build, from a checkout beside the locked limits:
       PASS  record       16 of 16 items passed, 0 s
       SIGNOFF PASS decoder_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-- ``signoff/vouvray_fec.toml`` at commit cf52c37: stopped before it ended (every finished check passed, with routing, levels, goals and record not yet reported), so it has no verdict.
+- ``signoff/vouvray_fec.toml`` at commit 1de872b, which differs from
+  a673d05 in documents, run records, the routed picture and the record
+  only (97 minutes at ``-j 8``)::
+
+      PASS  mutants      2 of 2 items passed, 2107 s
+      PASS  ir           2 of 2 items passed, 4947 s
+      PASS  routing      6 of 6 items passed, 5794 s
+      PASS  levels       1 of 1 items passed, 0 s
+      PASS  goals        3 of 3 items passed, 0 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS vouvray_fec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  Its figures equal release-01's (setup +55.4 ps, hold +17.7 ps, power
+  149.34 mW, cell area 8,210.2 um2). An earlier release run of the top, at
+  commit cf52c37, was stopped at 93 minutes with every finished check
+  passing and routing, levels, goals and record not yet reported. It gave
+  no verdict.
 
