@@ -23,3 +23,18 @@ proc repair_routed {rules setup_margin hold_margin} {
 proc tree_builder_options {} {
     return {-no_tree_balance}
 }
+
+# EDIT SESSIONS
+# The router's own command follows an ECO on a routed design: its first call
+# opens an incremental session, and the second places the new cells, routes
+# the nets whose pins changed in detail and returns overflow, violations and
+# slack. OpenROAD spreads that over several commands. It clears every filler
+# that is not fixed (ECO-0031), so the ECO holds the cells and fillers that
+# must stay fixed while it runs.
+proc start_edits {} {
+    follow_edits
+}
+
+proc place_and_route_edits {} {
+    return [follow_edits -detailed]
+}

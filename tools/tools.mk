@@ -54,3 +54,14 @@ SIMULATE_XCHECK = poppy sim --threads $(THREADS) --timescale 1ns/1ps -nospecify 
 
 space := $(empty) $(empty)
 comma := ,
+
+# NETLIST CHANGES
+# The released netlist against a changed one, registers paired by name or
+# behaviour. The report lists every compare point that differs; a change
+# that leaves the netlists equal is an error. $(1) folder of the job, a real
+# path, with the inputs in in/; $(2) top; $(3) Liberty files
+define netlist_changes
+	cd $(1) && eqcheck in/released.v in/changed.v --top $(2) --mode settled $(foreach lib,$(3),--lib $(abspath $(lib))) \
+		--const scan_en=0 --threads $(THREADS) --wall 1200 --report changes.json --log changes.log > run.log 2>&1; \
+		status=$$?; tail -12 run.log; [ $$status -eq 1 ]
+endef
