@@ -122,7 +122,7 @@ Register map
 ===========  =========================  ======  ==============  ============  =========================================
 Address      Name                       Access  Reset           Held in       Fields
 ===========  =========================  ======  ==============  ============  =========================================
-0x0000       ``ID``                     RO      0x5646_0100     constant
+0x0000       ``ID``                     RO      0x5646_0101     constant      see Revisions
 0x0004       ``CONTROL``                RW      0x0000_0000     ``core_clk``  bit 0 ``RX_FEC_ENABLE``, bit 1
                                                                               ``TX_FEC_ENABLE``
 0x0008       ``THRESHOLD``              RW      0x0000_0060     ``core_clk``  bits 7:0, failed codewords allowed per
@@ -134,7 +134,8 @@ Address      Name                       Access  Reset           Held in       Fi
                                                                               ``RX_OVERFLOW``, bit 2 ``TX_UNDERRUN``,
                                                                               bit 3 ``SNAPSHOT_DONE``, bit 4
                                                                               ``TRIPLET_SUPPRESSED``, bit 5
-                                                                              ``B1_ERROR``, bit 6 ``B2_ERROR``
+                                                                              ``B1_ERROR``, bit 6 ``B2_ERROR``, bit 7
+                                                                              ``FRAME_REGAINED``
 0x0014       ``IRQ_ENABLE``             RW      0x0000_0000     ``reg_clk``   same bits as ``IRQ_STATUS``
 0x0018       ``SNAPSHOT``               WO      reads 0         ``reg_clk``   write bit 0 = 1 to take a snapshot
 0x0020       ``CORRECTED_SYMBOLS``      RO      0               ``reg_clk``   snapshot, symbols corrected
@@ -156,25 +157,45 @@ after ``reg_reset_n`` because the three stale bits stay set until each
 domain's first status refresh. The fields of the control and status
 registers are:
 
-==================  =====  ========================  ======  =====  ==========================================
-Register            Bits   Field                     Access  Reset  Meaning
-==================  =====  ========================  ======  =====  ==========================================
-``CONTROL``         0      ``RX_FEC_ENABLE``         RW      0      receive FEC on
-``CONTROL``         1      ``TX_FEC_ENABLE``         RW      0      transmit FEC on
-``THRESHOLD``       7:0    ``THRESHOLD``             RW      96     failed codewords allowed per triplet
-``STATUS``          0      ``RX_IN_FRAME``           RO      0      receive line in frame, live copy
-``STATUS``          1      ``RX_STALE``              RO      1      receive copies not refreshed
-``STATUS``          2      ``TX_STALE``              RO      1      transmit copies not refreshed
-``STATUS``          3      ``CORE_STALE``            RO      1      core copies not refreshed
-``STATUS``          4      ``SNAPSHOT_BUSY``         RO      0      a snapshot is in progress
-``IRQ_STATUS``      6:0    one bit per event         RW1C    0      see Interrupts
-``IRQ_ENABLE``      6:0    one bit per event         RW      0      ``reg_irq`` enable per bit
-``SNAPSHOT``        0      take                      WO      0      1 starts a snapshot, 0 does nothing
-==================  =====  ========================  ======  =====  ==========================================
+==================  =====  ========================  ======  ======  ==========================================
+Register            Bits   Field                     Access  Reset   Meaning
+==================  =====  ========================  ======  ======  ==========================================
+``ID``              31:16  ``DEVICE``                RO      0x5646  block code (ASCII ``VF``)
+``ID``              15:8   ``MAJOR``                 RO      0x01    major revision
+``ID``              7:0    ``MINOR``                 RO      0x01    minor revision
+``CONTROL``         0      ``RX_FEC_ENABLE``         RW      0       receive FEC on
+``CONTROL``         1      ``TX_FEC_ENABLE``         RW      0       transmit FEC on
+``THRESHOLD``       7:0    ``THRESHOLD``             RW      96      failed codewords allowed per triplet
+``STATUS``          0      ``RX_IN_FRAME``           RO      0       receive line in frame, live copy
+``STATUS``          1      ``RX_STALE``              RO      1       receive copies not refreshed
+``STATUS``          2      ``TX_STALE``              RO      1       transmit copies not refreshed
+``STATUS``          3      ``CORE_STALE``            RO      1       core copies not refreshed
+``STATUS``          4      ``SNAPSHOT_BUSY``         RO      0       a snapshot is in progress
+``IRQ_STATUS``      7:0    one bit per event         RW1C    0       see Interrupts
+``IRQ_ENABLE``      7:0    one bit per event         RW      0       ``reg_irq`` enable per bit
+``SNAPSHOT``        0      take                      WO      0       1 starts a snapshot, 0 does nothing
+==================  =====  ========================  ======  ======  ==========================================
 
 The reset column is the value after ``reg_reset_n``. ``CONTROL`` and
 ``THRESHOLD`` also return to 0 and 96 in the core on ``core_reset_n`` (see
 Resets).
+
+Revisions
+~~~~~~~~~
+
+``ID`` tells the releases apart. Software must read it before it relies on
+a field that not every revision has.
+
+========  ===============  ==============================================================
+Release   ``ID``           Change
+========  ===============  ==============================================================
+1.0       0x5646_0100      first release
+1.1       0x5646_0101      ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7, ``FRAME_REGAINED``
+========  ===============  ==============================================================
+
+In revision 1.0, bit 7 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and
+ignores writes, as every unlisted bit does, and a host must poll
+``STATUS.RX_IN_FRAME`` to learn that the line is back in frame.
 
 Settings
 ~~~~~~~~
@@ -290,7 +311,31 @@ Bit                      Event
                          decoded
 ``B1_ERROR``             a frame's B1 check finds at least one bit error
 ``B2_ERROR``             a frame's B2 check finds at least one bit error
+``FRAME_REGAINED``       the receive line comes back into frame (revision 1.1)
 =======================  ===========================================================
+
+``FRAME_REGAINED`` (bit 7) is set at the ``reg_clk`` edge that takes a
+receive answer, given out of reset, which reports the line in frame while
+either the copy ``RX_IN_FRAME`` reads 0 and ``RX_STALE`` reads 0, or the
+same answer carries an ``OUT_OF_FRAME`` event. It is therefore seen in the
+``reg_clk`` domain, at most 8 ``reg_clk`` cycles after ``RX_IN_FRAME``
+rises in the receive domain, at the same edge as the copy changes to 1, and
+a read of ``STATUS`` at that edge already shows ``RX_IN_FRAME`` 1. The
+rules for the other bits hold for it too: a write of 1 clears it, an answer
+that sets it in the cycle a write clears it wins, and ``reg_irq`` follows
+one edge after it is set with ``IRQ_ENABLE`` bit 7 at 1.
+
+The copy is refreshed every round, and the line needs four frames to lose
+frame and two to regain it (about 750 us), so a loss and a regain never fall
+between two answers while ``reg_clk`` runs. Where they do (``reg_clk``
+stopped or the rounds held off across both), the answer carries the
+``OUT_OF_FRAME`` event with the line in frame, and both bits are set at the
+same edge, so no regain goes unseen. The first receive answer after
+``reg_reset_n`` finds the copy stale and sets ``FRAME_REGAINED`` only if it
+carries an ``OUT_OF_FRAME`` event, so a reset of the register clock domain
+alone never reports a regain that the line did not make. After
+``rx_reset_n`` the line restarts out of frame, so the bit is set once the
+line is in frame again.
 
 Receive stream
 --------------
@@ -482,8 +527,9 @@ Register                              ``core_reset_n`` alone                  ``
                                       core snapshot registers keep their      registers                                                                       without ``SNAPSHOT_DONE``, and the
                                       values                                                                                                                  counts of a domain that had taken it
                                                                                                                                                               are lost
-``IRQ_STATUS``                        no change; no core events during        no change; no receive events            no change; no transmit events           0
-                                      reset
+``IRQ_STATUS``                        no change; no core events during        no change; no receive events            no change; no transmit events           0; the first receive answer sets
+                                      reset                                   during reset; ``FRAME_REGAINED`` once                                           ``FRAME_REGAINED`` only with an
+                                                                              the line is in frame again                                                      ``OUT_OF_FRAME`` event
 ``IRQ_ENABLE``                        no change                               no change                               no change                               0
 core counters                         snapshot registers kept; counts since   no change                               no change                               snapshot registers 0; live counts go
                                       the last snapshot lost                                                                                                  on
@@ -614,6 +660,10 @@ Where requests meet
      - both ride on it and the core takes both in one cycle. Its answer carries the new settings and the cleared maxima
    * - events of different kinds in one ``reg_clk`` cycle
      - all their ``IRQ_STATUS`` bits are set at the same edge
+   * - a loss and a regain of frame in the interval of one receive answer
+     - ``OUT_OF_FRAME`` and ``FRAME_REGAINED`` are set at the same edge, and ``RX_IN_FRAME`` stays 1
+   * - a write of 1 to ``IRQ_STATUS`` bit 7 in the cycle the receive answer sets ``FRAME_REGAINED``
+     - the event wins and the bit stays 1
    * - an ``IRQ_ENABLE`` write in the cycle an event sets a bit
      - both take effect at the acknowledge edge, and ``reg_irq`` follows at the next edge
    * - ``reg_reset_n`` asserted during an access

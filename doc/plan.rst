@@ -673,6 +673,13 @@ Changes after the freeze:
   during an unflagged triplet left the slices decoding syndromes that were
   never written, which the RTL run hid. The outline did not change.
 
+Release 1.0 (commit a673d05) fixed the RTL in ``rtl/`` for good. Release
+1.1 adds the ``FRAME_REGAINED`` interrupt and a new ``ID`` (Vouvray-FEC
+interface, sections Revisions and Interrupts) as an ECO: the RTL and
+testbench changes are the patches in ``eco/``, which make applies to a copy,
+and the routed top of release 1.0 takes the change by script
+(``flow/vouvray_fec/eco.tcl``). The slice does not change.
+
 =====================================  =============================================
 Item                                   Value
 =====================================  =============================================
