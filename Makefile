@@ -39,6 +39,10 @@ vouvray_fec_macro_libs_typical := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib 
 # are brought up to date first.
 $(BUILD)/vouvray_fec/stamps/synth: decoder_slice-views
 
+# Release 1.1's top is release 1.0's with an ECO (see RELEASE 1.1 ECO).
+ECO_SOURCES := $(BUILD)/eco/src
+ECO_BUILD := $(BUILD)/vouvray_fec_eco
+
 # STAGES
 # Each router stage reads the database of the one before and saves its own
 # as NUMBER_STAGE.odb, with a DEF beside it.
@@ -249,28 +253,42 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 handoff_sdc_case_dir := $(BUILD)/handoff_sdc_case
 
+# Release 1.1 hands off the slice as built and the ECO's top.
+HANDOFF_RELEASE := 1.1
+handoff_build_decoder_slice := $(BUILD)/decoder_slice
+handoff_stage_decoder_slice := 8_finish
+handoff_views_decoder_slice := $(BUILD)/decoder_slice/views
+handoff_gds_decoder_slice := $(BUILD)/decoder_slice/decoder_slice.gds
+handoff_origin_decoder_slice := layout stage finish (flow/common/finish.tcl)
+handoff_build_vouvray_fec := $(ECO_BUILD)
+handoff_stage_vouvray_fec := 9_eco
+handoff_views_vouvray_fec := $(ECO_BUILD)/views
+handoff_gds_vouvray_fec := $(ECO_BUILD)/vouvray_fec.gds
+handoff_origin_vouvray_fec := layout ECO (flow/vouvray_fec/eco.tcl) on release 1.0's finished top
+
 # STANDALONE SDC
 # The timer writes each mode's constraints at each corner from the routed
 # design, and a fresh session reads the file back without the sign-off
 # command's procedures. $(1) level, $(2) mode, $(3) corner
 define handoff_sdc_rules
-$(1)_handoff_sdc_$(2)_$(3) := $(BUILD)/$(1)/handoff_sdc/$(1).$(2).$(3).sdc
+$(1)_handoff_sdc_$(2)_$(3) := $(handoff_build_$(1))/handoff_sdc/$(1).$(2).$(3).sdc
 
-$$($(1)_handoff_sdc_$(2)_$(3)): $(BUILD)/$(1)/8_finish.odb constraints/$(1).$(2).sdc $$($(1)_macro_libs_$(3)) \
+$$($(1)_handoff_sdc_$(2)_$(3)): $$(handoff_build_$(1))/$$(handoff_stage_$(1)).odb constraints/$(1).$(2).sdc $$($(1)_macro_libs_$(3)) \
 		scripts/handoff/write_sdc.tcl
-	@mkdir -p $(BUILD)/$(1)/handoff_sdc $(BUILD)/$(1)/logs
-	$$(router_env_$(1)) FLOW_SDC=constraints/$(1).$(2).sdc FLOW_CORNERS=$(3) HANDOFF_MODE=$(2) HANDOFF_SDC=$$@ \
-		$$(call router,$(1),scripts/handoff/write_sdc.tcl,$(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log)
+	@mkdir -p $(handoff_build_$(1))/handoff_sdc $(handoff_build_$(1))/logs
+	$$(router_env_$(1)) FLOW_BUILD=$$(handoff_build_$(1)) HANDOFF_STAGE=$$(handoff_stage_$(1)) FLOW_SDC=constraints/$(1).$(2).sdc \
+		FLOW_CORNERS=$(3) HANDOFF_MODE=$(2) HANDOFF_SDC=$$@ \
+		$$(call router,$(1),scripts/handoff/write_sdc.tcl,$(handoff_build_$(1))/logs/handoff_sdc_$(2)_$(3).log)
 
 $$($(1)_handoff_sdc_$(2)_$(3)).checked: $$($(1)_handoff_sdc_$(2)_$(3)) scripts/handoff/check_sdc.tcl
-	@$$(call check_sdc,$(1),$(3),$$<,$$<.slacks,$(BUILD)/$(1)/logs/handoff_sdc_check_$(2)_$(3).log)
+	@$$(call check_sdc,$(1),$(3),$$<,$$<.slacks,$(handoff_build_$(1))/logs/handoff_sdc_check_$(2)_$(3).log)
 	@touch $$@
 endef
 
 # $(1) level, $(2) corner, $(3) SDC, $(4) port slacks under the project's
 # constraints, $(5) log. The verdict lines are printed, and the session's exit
 # status is the check's.
-check_sdc = $(router_env_$(1)) FLOW_CORNERS=$(2) HANDOFF_SDC=$(3) HANDOFF_SLACKS=$(4) \
+check_sdc = $(router_env_$(1)) FLOW_BUILD=$(handoff_build_$(1)) HANDOFF_STAGE=$(handoff_stage_$(1)) FLOW_CORNERS=$(2) HANDOFF_SDC=$(3) HANDOFF_SLACKS=$(4) \
 	$(call router,$(1),scripts/handoff/check_sdc.tcl,$(5)); \
 	status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(5); [ $$status -eq 0 ]
 
@@ -286,19 +304,18 @@ $(1)-handoff-sdc: $$(addsuffix .checked,$$($(1)_handoff_sdc))
 # Each file is copied under its hand-off name, and its origin is noted for
 # the manifest.
 .PHONY: $(1)-handoff
-$(1)-handoff: $(1)-views $(1)-gds $(1)-handoff-sdc
-	$$(if $$(filter finish,$$($(1)_view_stage)),,$$(error the views of $(1) come from $$($(1)_view_stage), not from the finished layout))
+$(1)-handoff: $(1)-handoff-views $(1)-handoff-sdc
 	@rm -rf $(HANDOFF_DIR)/$(1) $(BUILD)/$(1)/handoff.origins && mkdir -p $(HANDOFF_DIR)/$(1)
-	@$$(call gather,$(1),$(BUILD)/$(1)/8_finish.odb,$(1).odb,layout stage finish (flow/common/finish.tcl))
-	@$$(call gather,$(1),$(BUILD)/$(1)/8_finish.def,$(1).def,layout stage finish (flow/common/finish.tcl))
-	@$$(call gather,$(1),$(BUILD)/$(1)/8_finish.v,$(1).v,layout stage finish (flow/common/finish.tcl))
-	@$$(call gather,$(1),$(BUILD)/$(1)/8_finish.spef,$(1).spef,layout stage finish (flow/common/finish.tcl)$$(comma) one extraction for every corner)
-	@$$(call gather,$(1),$(BUILD)/$(1)/$(1).gds,$(1).gds,rule $(1)-gds (flow/common/merge_gds.py) from 8_finish.def)
-	@$$(call gather,$(1),$$($(1)_view_dir)/$(1).lef,$(1).lef,rule $(1)-views (flow/$(1)/abstract.tcl) from 8_finish)
-	@$$(foreach corner,$(VIEW_CORNERS),$$(call gather,$(1),$$($(1)_view_dir)/$(1)_$$(corner).lib,$(1)_$$(corner).lib,rule $(1)-views (flow/common/timing_model.tcl) from 8_finish$$(comma) $$(corner) corner);)
+	@$$(call gather,$(1),$$(handoff_build_$(1))/$$(handoff_stage_$(1)).odb,$(1).odb,$$(handoff_origin_$(1)))
+	@$$(call gather,$(1),$$(handoff_build_$(1))/$$(handoff_stage_$(1)).def,$(1).def,$$(handoff_origin_$(1)))
+	@$$(call gather,$(1),$$(handoff_build_$(1))/$$(handoff_stage_$(1)).v,$(1).v,$$(handoff_origin_$(1)))
+	@$$(call gather,$(1),$$(handoff_build_$(1))/$$(handoff_stage_$(1)).spef,$(1).spef,$$(handoff_origin_$(1))$$(comma) one extraction for every corner)
+	@$$(call gather,$(1),$$(handoff_gds_$(1)),$(1).gds,GDS merge (flow/common/merge_gds.py) from $$(handoff_stage_$(1)).def)
+	@$$(call gather,$(1),$$(handoff_views_$(1))/$(1).lef,$(1).lef,views (flow/$(1)/abstract.tcl) from $$(handoff_stage_$(1)))
+	@$$(foreach corner,$(VIEW_CORNERS),$$(call gather,$(1),$$(handoff_views_$(1))/$(1)_$$(corner).lib,$(1)_$$(corner).lib,views (flow/common/timing_model.tcl) from $$(handoff_stage_$(1))$$(comma) $$(corner) corner);)
 	@$$(foreach mode,$(HANDOFF_MODES),$$(call gather,$(1),constraints/$(1).$$(mode).sdc,$(1).$$(mode).sdc,project constraints$$(comma) $$(mode) mode$$(comma) which source the SDC procedures of the sign-off command);)
 	@$$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),\
-		$$(call gather,$(1),$$($(1)_handoff_sdc_$$(mode)_$$(corner)),$(1).$$(mode).$$(corner).sdc,rule $(1)-handoff-sdc (scripts/handoff/write_sdc.tcl) from 8_finish$$(comma) $$(mode) mode$$(comma) $$(corner) corner$$(comma) read back by scripts/handoff/check_sdc.tcl);))
+		$$(call gather,$(1),$$($(1)_handoff_sdc_$$(mode)_$$(corner)),$(1).$$(mode).$$(corner).sdc,rule $(1)-handoff-sdc (scripts/handoff/write_sdc.tcl) from $$(handoff_stage_$(1))$$(comma) $$(mode) mode$$(comma) $$(corner) corner$$(comma) read back by scripts/handoff/check_sdc.tcl);))
 endef
 
 # $(1) level, $(2) source, $(3) hand-off name, $(4) origin
@@ -306,31 +323,45 @@ gather = cp $(2) $(HANDOFF_DIR)/$(1)/$(3) && echo '$(1)/$(3)|$(4)' >> $(BUILD)/$
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
 
+# The views of each level come from its finished layout; the top's are
+# written from the ECO's database (ECO VIEWS).
+.PHONY: decoder_slice-handoff-views vouvray_fec-handoff-views
+decoder_slice-handoff-views: decoder_slice-views decoder_slice-gds
+	$(if $(filter finish,$(decoder_slice_view_stage)),,$(error the views of decoder_slice come from $(decoder_slice_view_stage), not from the finished layout))
+
+vouvray_fec-handoff-views: vouvray_fec_eco-views vouvray_fec_eco-gds
+
 # The reading check is shown to fail on its bad inputs before the manifest
 # is written.
 .PHONY: handoff
-handoff: decoder_slice-handoff vouvray_fec-handoff flat-clocks handoff-sdc-case
-	@$(call gather,vouvray_fec,$(FLAT_DIR)/clock_report.txt,clock_report_slow.txt,rule flat-clocks (scripts/flat/clocks.tcl)$(comma) slow corner$(comma) limits judged)
-	@$(call gather,vouvray_fec,$(FLAT_DIR)/clock_report_fast.txt,clock_report_fast.txt,rule flat-clocks (scripts/flat/clocks.tcl)$(comma) fast corner$(comma) figures only)
+handoff: decoder_slice-handoff vouvray_fec-handoff handoff-sdc-case
+	$(MAKE) --no-print-directory flat-clocks $(ECO_FLAT)
+	@$(call gather,vouvray_fec,$(BUILD)/flat_eco/clock_report.txt,clock_report_slow.txt,rule flat-clocks (scripts/flat/clocks.tcl) on the ECO's top$(comma) slow corner$(comma) limits judged)
+	@$(call gather,vouvray_fec,$(BUILD)/flat_eco/clock_report_fast.txt,clock_report_fast.txt,rule flat-clocks (scripts/flat/clocks.tcl) on the ECO's top$(comma) fast corner$(comma) figures only)
 	@$(MAKE) --no-print-directory handoff-manifest
 
 # MANIFEST
-# The commit of the checkout, marked when the tree differs from it, the
-# checksum of each level's finish stamp, whose chain of stage stamps covers
-# the content of every input of its layout, and for each file its size,
-# SHA-256 and origin.
+# The release and the commit of the checkout, marked when the tree differs
+# from it, the checksum of the stamp of each level's layout, whose chain of
+# stage stamps covers the content of every input of its layout, and for each
+# file its size, SHA-256, whether release 1.0's hand-off (runs/) had the
+# same file, and its origin.
 .PHONY: handoff-manifest
 handoff-manifest:
 	@commit=$$(git rev-parse HEAD); changed=$$(git status --porcelain | wc -l); \
-	{ echo "Hand-off of vouvray_fec from commit $$commit$$( [ $$changed -eq 0 ] || echo ", with $$changed files changed or added in the checkout")"; \
+	{ echo "Hand-off of vouvray_fec release $(HANDOFF_RELEASE) from commit $$commit$$( [ $$changed -eq 0 ] || echo ", with $$changed files changed or added in the checkout")"; \
 	  echo "Written by make handoff on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
-	  $(foreach level,$(LEVELS),echo "Layout of $(level): finish stamp $$(sha256sum $(BUILD)/$(level)/stamps/finish | cut -d' ' -f1)";) \
+	  echo "Layout of decoder_slice: finish stamp $$(sha256sum $(BUILD)/decoder_slice/stamps/finish | cut -d' ' -f1)"; \
+	  echo "Layout of vouvray_fec: ECO stamp $$(sha256sum $(ECO_BUILD)/stamps/eco | cut -d' ' -f1), on release 1.0's finish stamp $$(sha256sum $(BUILD)/vouvray_fec/stamps/finish | cut -d' ' -f1)"; \
+	  echo "Against release 1.0 ($(release_1_0_manifest)): same, changed or new"; \
 	  echo; \
-	  printf '%-44s %12s  %-64s  %s\n' file bytes sha256 origin; \
+	  printf '%-44s %12s  %-64s  %-7s  %s\n' file bytes sha256 "1.0" origin; \
 	  cat $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff.origins) | while IFS='|' read -r file origin; do \
 		[ -f $(HANDOFF_DIR)/$$file ] || { echo "missing $$file" >&2; exit 1; }; \
-		printf '%-44s %12d  %-64s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) \
-			$$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1) "$$origin"; \
+		sum=$$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1); \
+		before=$$(awk -v name=$$file '$$1 == name {print $$3}' $(release_1_0_manifest)); \
+		if [ -z "$$before" ]; then against=new; elif [ "$$before" = "$$sum" ]; then against=same; else against=changed; fi; \
+		printf '%-44s %12d  %-64s  %-7s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) $$sum $$against "$$origin"; \
 	  done; \
 	} > $(HANDOFF_DIR)/manifest.txt
 	@cat $(HANDOFF_DIR)/manifest.txt
@@ -371,9 +402,13 @@ signoff-early-decoder_slice: $(BUILD)/decoder_slice/5_place.odb
 signoff-early-vouvray_fec: $(BUILD)/vouvray_fec/1_synth.v
 	signoff run signoff/vouvray_fec.toml --early $(BUILD)/vouvray_fec/1_synth.v
 
-.PHONY: signoff-design-decoder_slice signoff-design-vouvray_fec
+.PHONY: signoff-design-decoder_slice signoff-design-vouvray_fec signoff-design-vouvray_fec_eco
 signoff-design-decoder_slice signoff-design-vouvray_fec: signoff-design-%:
 	signoff run signoff/$*.toml --only lock,design,bench
+
+# The ECO's configuration judges the patched copy.
+signoff-design-vouvray_fec_eco: eco-sources
+	signoff run signoff/vouvray_fec_eco.toml --only lock,design,bench --out $(BUILD)/signoff/vouvray_fec_eco.design
 
 # Coverage of each level's RTL over every run of the top's bench, judged
 # from RTL freeze on.
@@ -453,12 +488,13 @@ reset-xcheck-final: $(BUILD)/vouvray_fec/8_finish.odb $(BUILD)/decoder_slice/8_f
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_TOP ?= $(BUILD)/vouvray_fec
 FLAT_SLICE ?= $(BUILD)/decoder_slice
+FLAT_STAGE ?= 8_finish
 
-flat_routed := $(wildcard $(FLAT_TOP)/8_finish.spef)
+flat_routed := $(wildcard $(FLAT_TOP)/$(FLAT_STAGE).spef)
 flat_stage := $(firstword $(foreach stage,route cts place,$(if $(wildcard $(FLAT_TOP)/$($(stage)_file).def),$(stage))) place)
 flat_estimate := $(FLAT_DIR)/estimated
-flat_top_netlist := $(if $(flat_routed),$(FLAT_TOP)/8_finish.v,$(flat_estimate)/top.v)
-flat_top_spef := $(if $(flat_routed),$(FLAT_TOP)/8_finish.spef,$(flat_estimate)/top.spef)
+flat_top_netlist := $(if $(flat_routed),$(FLAT_TOP)/$(FLAT_STAGE).v,$(flat_estimate)/top.v)
+flat_top_spef := $(if $(flat_routed),$(FLAT_TOP)/$(FLAT_STAGE).spef,$(flat_estimate)/top.spef)
 flat_top_parasitics := $(if $(flat_routed),extracted,estimated from the placement of $($(flat_stage)_file).def)
 flat_macro_libs := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -758,27 +794,216 @@ loopback-campaign:
 	( $(call bench_run,+test=loopback_campaign,$(CAMPAIGN_DIR)/campaign.log,^(CAMPAIGN|MISS)) ); \
 	status=$$?; echo "campaign took $$(( $$(date +%s) - start )) s"; exit $$status
 
+# RELEASE 1.1 ECO
+# Release 1.1 is release 1.0's routed top with a functional change. The RTL
+# and testbench of release 1.0 stay as they are; the change is a pair of
+# patches that are applied to a copy. The copy is synthesized, its netlist
+# is compared with release 1.0's to find the registers that change, and the
+# fan-in cones of those registers are brought into the routed top by
+# flow/vouvray_fec/eco.tcl.
+eco_design := designs/vouvray_fec_eco.json
+eco_patches := eco/rtl.patch eco/tb.patch
+
+$(ECO_SOURCES)/stamp: FORCE
+	$(call content_stamp,$@,$(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv) $(eco_patches))
+
+$(ECO_SOURCES)/applied: $(ECO_SOURCES)/stamp
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
+	cp -r rtl tb $(ECO_SOURCES)/
+	$(foreach patch,$(eco_patches),patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCES) < $(patch) &&) true
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
+
+# SYNTHESIS OF THE PATCHED COPY
+# The same script and constraints as the top, against the slice's views.
+vouvray_fec_eco_files = $(call json,$(eco_design),["files"])
+
+$(ECO_BUILD)/stamps/synth: $(ECO_SOURCES)/applied decoder_slice-views FORCE
+	$(call content_stamp,$@,$(eco_design) $(vouvray_fec_eco_files) $(vouvray_fec_sdc) $(vouvray_fec_macro_libs_slow) \
+		tools/synth.tcl tools/tools.mk flow/common/kit.tcl)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth
+	@mkdir -p $(ECO_BUILD)/logs
+	$(call synthesize,vouvray_fec_eco,vouvray_fec,$(vouvray_fec_eco_files),$(vouvray_fec_sdc),$(vouvray_fec_boxes),$(vouvray_fec_macro_libs_slow))
+
+.PHONY: vouvray_fec_eco-synth
+vouvray_fec_eco-synth: $(ECO_BUILD)/1_synth.v
+
+# CHANGED REGISTERS
+# Every compare point where the netlists differ, with the slice's slow view
+# and the RAMs' views for the macros.
+eco_changes_dir = $(realpath $(BUILD))/vouvray_fec_eco/changes
+
+$(ECO_BUILD)/changes/changes.json: $(BUILD)/vouvray_fec/1_synth.v $(ECO_BUILD)/1_synth.v
+	rm -rf $(ECO_BUILD)/changes && mkdir -p $(ECO_BUILD)/changes/in
+	cp $(BUILD)/vouvray_fec/1_synth.v $(ECO_BUILD)/changes/in/released.v
+	cp $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/changes/in/changed.v
+	$(call netlist_changes,$(eco_changes_dir),vouvray_fec,$(call kit,$$kit_libs(slow)) $(vouvray_fec_macro_libs_slow))
+
+$(ECO_BUILD)/eco_cones.tcl: $(ECO_BUILD)/changes/changes.json flow/vouvray_fec/eco_cones.py
+	python3 flow/vouvray_fec/eco_cones.py --released $(BUILD)/vouvray_fec/1_synth.v --changed $(ECO_BUILD)/1_synth.v \
+		--equivalence $< --macro-lib $(vouvray_fec_macro_libs_slow) --out $@ --summary $(ECO_BUILD)/eco_cones.txt
+
+# LAYOUT ECO
+# One session on release 1.0's finished top, at the routing threads, since
+# the routes repeat exactly only at one thread count.
+$(ECO_BUILD)/stamps/eco: $(BUILD)/vouvray_fec/8_finish.odb $(ECO_BUILD)/eco_cones.tcl FORCE
+	$(call content_stamp,$@,$(BUILD)/vouvray_fec/stamps/finish $(ECO_BUILD)/eco_cones.tcl flow/vouvray_fec/eco.tcl \
+		$(wildcard flow/common/*.tcl) flow/vouvray_fec/config.tcl $(vouvray_fec_sdc) tools/tools.mk tools/router_hooks.tcl)
+
+$(ECO_BUILD)/9_eco.odb: private THREADS := $(ROUTE_THREADS)
+$(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/stamps/eco
+	@mkdir -p $(ECO_BUILD)/logs
+	$(router_env_vouvray_fec) FLOW_BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/vouvray_fec/8_finish.odb \
+		ECO_CONES=$(ECO_BUILD)/eco_cones.tcl $(call router,vouvray_fec,flow/vouvray_fec/eco.tcl,$(ECO_BUILD)/logs/eco.log)
+	@grep -v '^  swept' $(ECO_BUILD)/reports/eco.txt
+
+.PHONY: vouvray_fec_eco-eco
+vouvray_fec_eco-eco: $(ECO_BUILD)/9_eco.odb
+
+# The ECO's top merged with the unchanged slice's GDS, as for release 1.0.
+$(ECO_BUILD)/vouvray_fec.gds: $(ECO_BUILD)/9_eco.odb $(BUILD)/decoder_slice/decoder_slice.gds flow/common/merge_gds.py
+	$(KLAYOUT_PYTHON) flow/common/merge_gds.py --def $(ECO_BUILD)/9_eco.def \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top vouvray_fec \
+		--lef $(call kit,[concat $$kit_tech_lef $$kit_cell_lefs]) $(vouvray_fec_macro_lefs) \
+		--gds $(kit_gds) $(BUILD)/decoder_slice/decoder_slice.gds --black-box $(vouvray_fec_black_boxes) --out $@ \
+		> $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/gds.log; false; }
+
+.PHONY: vouvray_fec_eco-gds
+vouvray_fec_eco-gds: $(ECO_BUILD)/vouvray_fec.gds
+
+# ECO VIEWS
+# The top's abstract and timing views of release 1.1, from the ECO's
+# database, each corner's Liberty in a session of its own as for release 1.0.
+eco_view_dir := $(ECO_BUILD)/views
+eco_view_env = $(router_env_vouvray_fec) FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(eco_view_dir)/vouvray_fec.views.sdc \
+	VIEW_DIR=$(eco_view_dir) VIEW_STAGE=9_eco CLOCK_TREE_BUILT=1
+
+$(eco_view_dir)/vouvray_fec.views.sdc: $(ECO_BUILD)/9_eco.odb $(vouvray_fec_sdc)
+	@mkdir -p $(eco_view_dir)
+	grep -v '^ *set_driving_cell' $(vouvray_fec_sdc) > $@
+
+$(eco_view_dir)/vouvray_fec.lef: $(eco_view_dir)/vouvray_fec.views.sdc flow/vouvray_fec/abstract.tcl
+	$(eco_view_env) $(call router,vouvray_fec,flow/vouvray_fec/abstract.tcl,$(ECO_BUILD)/logs/views_lef.log)
+
+$(eco_view_dir)/vouvray_fec_%.lib: $(eco_view_dir)/vouvray_fec.views.sdc flow/common/timing_model.tcl
+	$(eco_view_env) FLOW_CORNERS=$* $(call router,vouvray_fec,flow/common/timing_model.tcl,$(ECO_BUILD)/logs/views_$*.log)
+
+.PHONY: vouvray_fec_eco-views
+vouvray_fec_eco-views: $(eco_view_dir)/vouvray_fec.lef $(foreach corner,$(VIEW_CORNERS),$(eco_view_dir)/vouvray_fec_$(corner).lib)
+
+# ECO CHECKS
+# The project's own checks on the ECO's top. Flat timing, the clock report,
+# the slice_enable budget, the ports and the SLVT share read its netlist and
+# parasitics in place of release 1.0's, and so do their failing cases.
+ECO_FLAT := FLAT_TOP=$(ECO_BUILD) FLAT_STAGE=9_eco FLAT_DIR=$(BUILD)/flat_eco
+
+.PHONY: flat-eco flat-cases-eco
+flat-eco: $(ECO_BUILD)/9_eco.odb
+	$(MAKE) --no-print-directory flat $(ECO_FLAT)
+
+flat-cases-eco: $(ECO_BUILD)/9_eco.odb
+	$(MAKE) --no-print-directory flat-cases $(ECO_FLAT)
+
+.PHONY: scan-shift-vouvray_fec_eco
+scan-shift-vouvray_fec_eco: private THREADS := $(SCAN_SHIFT_THREADS)
+scan-shift-vouvray_fec_eco: $(ECO_BUILD)/9_eco.odb $(BUILD)/decoder_slice/8_finish.odb
+	SIMULATOR='$(SIMULATE_XCHECK)' tests/scan_shift/run.sh vouvray_fec $(SCAN_SHIFT_OUT)/vouvray_fec_eco \
+		$(ECO_BUILD)/9_eco.v $(BUILD)/decoder_slice/8_finish.v
+
+# The four-state reset check runs the patched RTL first, then the netlists.
+.PHONY: reset-xcheck-eco
+reset-xcheck-eco: $(ECO_BUILD)/9_eco.odb $(BUILD)/decoder_slice/8_finish.odb
+	RTL_DIR=$(ECO_SOURCES)/rtl OUT_DIR=$(BUILD)/reset_xcheck_eco SIMULATOR='$(SIMULATE_XCHECK)' \
+		tests/reset_xcheck/run.sh $(ECO_BUILD)/9_eco.v $(BUILD)/decoder_slice/8_finish.v
+
+.PHONY: check-utilization-vouvray_fec_eco
+check-utilization-vouvray_fec_eco: $(ECO_BUILD)/9_eco.odb
+	DEF=$(ECO_BUILD)/9_eco.def MACRO_LEFS='$(vouvray_fec_macro_lefs)' \
+		openroad -no_splash -threads $(THREADS) -exit scripts/utilization_top.tcl > $(ECO_BUILD)/reports/utilization_top.txt 2>&1; \
+		status=$$?; sed -n '/^figure/,$$p' $(ECO_BUILD)/reports/utilization_top.txt; [ $$status -eq 0 ]
+
+# BENCH ON THE RELEASED DESIGN
+# The patched testbench against release 1.0's RTL: the new run must fail,
+# and on the interrupt bit and the ID.
+ECO_CASE := $(BUILD)/eco/case
+eco_case_files = $(patsubst $(ECO_SOURCES)/rtl/%,rtl/%,$(call json,$(eco_design),["files"]) $(call json,$(eco_design),["bench"]["files"])) \
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: eco-bench-case
+eco-bench-case: $(ECO_SOURCES)/applied
+	@rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE)
+	@! ( $(call simulate,$(eco_case_files),vouvray_fec_tb,+test=frame_regained +period_ns=1.0) > $(ECO_CASE)/frame_regained.log 2>&1 \
+		&& [ "$$(grep '^BENCH ' $(ECO_CASE)/frame_regained.log | tail -1)" = "BENCH PASS" ] ) \
+		&& grep -E ': FAIL$$' $(ECO_CASE)/frame_regained.log \
+		&& grep -q '^CHECK first alignment: FRAME_REGAINED set.*: FAIL$$' $(ECO_CASE)/frame_regained.log \
+		&& grep -q '^CHECK ID reads release 1.1.*: FAIL$$' $(ECO_CASE)/frame_regained.log
+
+# RELEASE 1.0 REBUILT
+# The rebuilt slice and release 1.0 top must equal release 1.0's hand-off,
+# whose manifest is kept in runs/: DEF and GDS by their SHA-256. The case is
+# a copy of the manifest with one checksum changed, which must fail.
+release_1_0_manifest := runs/release_1_0_manifest.txt
+release_1_0_files := decoder_slice/decoder_slice.def:$(BUILD)/decoder_slice/8_finish.def \
+	decoder_slice/decoder_slice.gds:$(BUILD)/decoder_slice/decoder_slice.gds \
+	vouvray_fec/vouvray_fec.def:$(BUILD)/vouvray_fec/8_finish.def \
+	vouvray_fec/vouvray_fec.gds:$(BUILD)/vouvray_fec/vouvray_fec.gds
+
+# $(1) manifest
+define check_release_1_0
+	status=0; for pair in $(release_1_0_files); do \
+		name=$${pair%%:*}; file=$${pair#*:}; \
+		expected=$$(awk -v name=$$name '$$1 == name {print $$3}' $(1)); \
+		[ -n "$$expected" ] || { echo "FAIL $$name not in $(1)"; status=1; continue; }; \
+		[ -f $$file ] || { echo "FAIL $$file is missing"; status=1; continue; }; \
+		actual=$$(sha256sum $$file | cut -d' ' -f1); \
+		if [ "$$actual" = "$$expected" ]; then echo "PASS $$name $$actual"; \
+		else echo "FAIL $$name $$actual, release 1.0 has $$expected"; status=1; fi; \
+	done; [ $$status -eq 0 ]
+endef
+
+.PHONY: check-release-1.0 check-release-1.0-case
+check-release-1.0: $(BUILD)/decoder_slice/decoder_slice.gds $(BUILD)/vouvray_fec/vouvray_fec.gds
+	@$(call check_release_1_0,$(release_1_0_manifest))
+
+check-release-1.0-case: $(BUILD)/decoder_slice/decoder_slice.gds $(BUILD)/vouvray_fec/vouvray_fec.gds
+	@mkdir -p $(BUILD)/release_case
+	awk '$$1 == "vouvray_fec/vouvray_fec.gds" { $$3 = (substr($$3, 1, 1) == "0" ? "1" : "0") substr($$3, 2) } { print }' \
+		$(release_1_0_manifest) > $(BUILD)/release_case/manifest.txt
+	@! ( $(call check_release_1_0,$(BUILD)/release_case/manifest.txt) ) > $(BUILD)/release_case/check.log; \
+		grep -E '^(PASS|FAIL)' $(BUILD)/release_case/check.log; \
+		[ "$$(grep -c '^FAIL' $(BUILD)/release_case/check.log)" -eq 1 ] && grep -q '^FAIL vouvray_fec/vouvray_fec.gds ' $(BUILD)/release_case/check.log
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each level and
 # the project's own checks. Each step is a make call of its own, so the top
 # takes the slice's views from its finished layout. Every step runs, whatever
 # failed before it, and the closing line counts them.
+# Release 1.0's top is rebuilt and held to its hand-off by checksum, so
+# its sign-off stands; the whole sign-off and the project's checks run on
+# the slice and on the ECO's top of release 1.1.
 SIGNOFF_STEPS := \
 	decoder_slice-gds \
 	decoder_slice-views \
 	vouvray_fec-gds \
+	check-release-1.0 \
+	check-release-1.0-case \
+	vouvray_fec_eco-gds \
 	signoff-run-decoder_slice \
-	signoff-run-vouvray_fec \
-	flat \
-	flat-cases \
+	signoff-run-vouvray_fec_eco \
+	flat-eco \
+	flat-cases-eco \
 	scan-shift-decoder_slice \
-	scan-shift-vouvray_fec \
+	scan-shift-vouvray_fec_eco \
 	scan-shift-case \
-	reset-xcheck-final \
+	reset-xcheck-eco \
 	reset-xcheck-case \
+	eco-bench-case \
 	check-floorplan-decoder_slice \
 	check-floorplan-case \
-	check-utilization-vouvray_fec \
+	check-utilization-vouvray_fec_eco \
 	check-utilization-case \
 	check-start-utilization-decoder_slice \
 	check-start-utilization-vouvray_fec \
@@ -787,8 +1012,8 @@ SIGNOFF_STEPS := \
 	handoff
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the run.
-.PHONY: signoff-run-decoder_slice signoff-run-vouvray_fec
-signoff-run-decoder_slice signoff-run-vouvray_fec: signoff-run-%:
+.PHONY: signoff-run-decoder_slice signoff-run-vouvray_fec signoff-run-vouvray_fec_eco
+signoff-run-decoder_slice signoff-run-vouvray_fec signoff-run-vouvray_fec_eco: signoff-run-%:
 	signoff run signoff/$*.toml -j $(MUTANT_CORES) $(SIGNOFF_RECORD)
 
 # The recorded layouts were built at eight threads, and a run repeats exactly
@@ -825,7 +1050,9 @@ TEST_STEPS := \
 	reset-xcheck-case \
 	merge-gds-case \
 	bench-golden \
-	bench-golden-case
+	bench-golden-case \
+	signoff-design-vouvray_fec_eco \
+	eco-bench-case
 
 # Steps run side by side, each started in the order above once its group is
 # idle and its cores are free. Steps that write folders of their own and
@@ -861,12 +1088,17 @@ ci_cores_model-tests := 1
 ci_cores_merge-gds-case := 1
 ci_cores_merge-gds-slice-case := 1
 
-# The golden run and its case share the simulator's build folder, so they
-# form one group.
+# The golden run, its case and the ECO's bench case share the simulator's
+# build folder, and the ECO's two steps its patched copy, so they form one
+# group.
 ci_group_bench-golden := golden
 ci_group_bench-golden-case := golden
+ci_group_signoff-design-vouvray_fec_eco := golden
+ci_group_eco-bench-case := golden
 ci_cores_bench-golden := 2
 ci_cores_bench-golden-case := 2
+ci_cores_signoff-design-vouvray_fec_eco := 3
+ci_cores_eco-bench-case := 2
 
 # NAME:CORES:GROUP[:SETTINGS] for the runner
 ci_step = $(1):$(or $(ci_cores_$(1)),$(THREADS)):$(or $(ci_group_$(1)),$(if $(filter $(1),$(ci_own_group)),$(1),flow))$(if \

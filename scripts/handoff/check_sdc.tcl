@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 set corner [lindex $flow_corners 0]
 set checked $::env(HANDOFF_SDC)
+set stage $::env(HANDOFF_STAGE)
 set reference_slacks $::env(HANDOFF_SLACKS)
 set failures 0
 
@@ -20,7 +21,7 @@ proc stop_on_failures {} {
     }
 }
 
-foreach file [list $checked $reference_slacks $build/8_finish.odb $build/8_finish.spef] {
+foreach file [list $checked $reference_slacks $build/$stage.odb $build/$stage.spef] {
     if {![file readable $file]} {
         verdict 0 input "$file is missing"
     }
@@ -45,8 +46,8 @@ foreach line [split $text \n] {
 verdict [expr {$leaning == 0}] standalone "$checked, lines that source a file or count from a reference pin: $leaning"
 
 # DESIGN
-read_db $build/8_finish.odb
-with_output_to_variable spef_text { read_spef $build/8_finish.spef }
+read_db $build/$stage.odb
+with_output_to_variable spef_text { read_spef $build/$stage.spef }
 
 # READING
 # A query that matches nothing and any warning or error while reading fail

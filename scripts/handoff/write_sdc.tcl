@@ -1,12 +1,13 @@
 set ::clock_tree_built 1
 source flow/common/setup.tcl
-load_stage 8_finish
+set stage $::env(HANDOFF_STAGE)
+load_stage $stage
 set corner [lindex $flow_corners 0]
 set mode $::env(HANDOFF_MODE)
 set written $::env(HANDOFF_SDC)
 
 # TIMING
-read_spef $build/8_finish.spef
+read_spef $build/$stage.spef
 set_propagated_clock [all_clocks]
 
 # TIMER'S SDC
@@ -51,8 +52,8 @@ set text [read $in]
 close $in
 set resolved 0
 set out [open $written w]
-puts $out "# $level, $mode mode, $corner corner, written by scripts/handoff/write_sdc.tcl from $build/8_finish.odb"
-puts $out "# with $build/8_finish.spef. Port delays against a register's clock arrival are resolved"
+puts $out "# $level, $mode mode, $corner corner, written by scripts/handoff/write_sdc.tcl from $build/$stage.odb"
+puts $out "# with $build/$stage.spef. Port delays against a register's clock arrival are resolved"
 puts $out "# to delays from the clock edge at this corner."
 foreach line [split [string trimright $text \n] \n] {
     if {[string first "-reference_pin" $line] < 0} {
