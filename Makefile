@@ -941,6 +941,46 @@ eco-bench-case: $(ECO_SOURCES)/applied
 		&& grep -q '^CHECK first alignment: FRAME_REGAINED set.*: FAIL$$' $(ECO_CASE)/frame_regained.log \
 		&& grep -q '^CHECK ID reads release 1.1.*: FAIL$$' $(ECO_CASE)/frame_regained.log
 
+# FAULT CASES IN THE NEW LOGIC
+# Each patch in tests/cases/eco is a deliberate fault of FRAME_REGAINED or
+# its register widths, applied to a copy of the patched sources. The new run
+# must fail on each, and on the check named for that fault.
+eco_fault_cases := stale_copy loss_in_answer enable_width edge_inverted
+eco_fault_check_stale_copy := reg_reset_n alone: no FRAME_REGAINED from the first receive answer
+eco_fault_check_enable_width := IRQ_ENABLE bit 7 written 1 with FRAME_REGAINED set: reg_irq rises
+eco_fault_check_edge_inverted := loss of frame: RX_IN_FRAME 0, OUT_OF_FRAME set, FRAME_REGAINED clear
+
+# Known misses, run but not counted. loss_in_answer matters only when a loss
+# and a regain of frame fall within one receive answer, that is about 750 us
+# with no rounds. The run keeps reg_clk going and holds reg_reset_n for
+# 300 ns only, so no answer carries OUT_OF_FRAME with the line in frame.
+eco_fault_misses := loss_in_answer
+
+eco_fault_dir = $(BUILD)/eco/fault_$(1)
+eco_fault_files = $(subst $(ECO_SOURCES)/,$(call eco_fault_dir,$(1))/,$(call json,$(eco_design),["files"]) \
+	$(call json,$(eco_design),["bench"]["files"])) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(1) case. A listed miss must still end with BENCH PASS, so that a crash
+# or a catch is not taken for the known miss.
+define eco_fault_run
+	log=$(call eco_fault_dir,$(1))/frame_regained.log; start=$$(date +%s); \
+	rm -rf $(call eco_fault_dir,$(1)) && cp -r $(ECO_SOURCES) $(call eco_fault_dir,$(1)) \
+		&& patch --quiet --no-backup-if-mismatch -p1 -d $(call eco_fault_dir,$(1)) < tests/cases/eco/$(1).patch > $$log 2>&1 \
+		&& $(call simulate,$(call eco_fault_files,$(1)),vouvray_fec_tb,+test=frame_regained +period_ns=1.0) >> $$log 2>&1; \
+	last=$$(grep '^BENCH ' $$log | tail -1); failed=$$(grep -c '^CHECK .*: FAIL$$' $$log); \
+	took="$$(( $$(date +%s) - start )) s, $$failed checks failed"; \
+	if [ -n "$(filter $(1),$(eco_fault_misses))" ]; then \
+		if [ "$$last" = "BENCH PASS" ]; then echo "MISS $(1): BENCH PASS, listed as a known miss ($$took)"; \
+		else echo "FAIL $(1): listed as a known miss but the run ended with '$$last' ($$took, $$log)"; status=1; fi; \
+	elif [ -n "$(eco_fault_check_$(1))" ] && [ "$$last" = "BENCH FAIL" ] && grep -q '^CHECK $(eco_fault_check_$(1)).*: FAIL$$' $$log; then \
+		echo "PASS $(1): caught by '$(eco_fault_check_$(1))' ($$took)"; \
+	else echo "FAIL $(1): not caught, the run ended with '$$last' ($$took, $$log)"; status=1; fi;
+endef
+
+.PHONY: eco-fault-cases
+eco-fault-cases: $(ECO_SOURCES)/applied
+	@status=0; $(foreach case,$(eco_fault_cases),$(call eco_fault_run,$(case))) [ $$status -eq 0 ]
+
 # RELEASE 1.0 REBUILT
 # The rebuilt slice and release 1.0 top must equal release 1.0's hand-off,
 # whose manifest is kept in runs/: DEF and GDS by their SHA-256. The case is
@@ -1001,6 +1041,7 @@ SIGNOFF_STEPS := \
 	reset-xcheck-eco \
 	reset-xcheck-case \
 	eco-bench-case \
+	eco-fault-cases \
 	check-floorplan-decoder_slice \
 	check-floorplan-case \
 	check-utilization-vouvray_fec_eco \
@@ -1052,7 +1093,8 @@ TEST_STEPS := \
 	bench-golden \
 	bench-golden-case \
 	signoff-design-vouvray_fec_eco \
-	eco-bench-case
+	eco-bench-case \
+	eco-fault-cases
 
 # Steps run side by side, each started in the order above once its group is
 # idle and its cores are free. Steps that write folders of their own and
@@ -1088,17 +1130,19 @@ ci_cores_model-tests := 1
 ci_cores_merge-gds-case := 1
 ci_cores_merge-gds-slice-case := 1
 
-# The golden run, its case and the ECO's bench case share the simulator's
-# build folder, and the ECO's two steps its patched copy, so they form one
-# group.
+# The golden run, its case and the ECO's bench and fault cases share the
+# simulator's build folder, and the ECO's steps its patched copy, so they
+# form one group.
 ci_group_bench-golden := golden
 ci_group_bench-golden-case := golden
 ci_group_signoff-design-vouvray_fec_eco := golden
 ci_group_eco-bench-case := golden
+ci_group_eco-fault-cases := golden
 ci_cores_bench-golden := 2
 ci_cores_bench-golden-case := 2
 ci_cores_signoff-design-vouvray_fec_eco := 3
 ci_cores_eco-bench-case := 2
+ci_cores_eco-fault-cases := 2
 
 # NAME:CORES:GROUP[:SETTINGS] for the runner
 ci_step = $(1):$(or $(ci_cores_$(1)),$(THREADS)):$(or $(ci_group_$(1)),$(if $(filter $(1),$(ci_own_group)),$(1),flow))$(if \

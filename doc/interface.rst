@@ -317,25 +317,31 @@ Bit                      Event
 ``FRAME_REGAINED`` (bit 7) is set at the ``reg_clk`` edge that takes a
 receive answer, given out of reset, which reports the line in frame while
 either the copy ``RX_IN_FRAME`` reads 0 and ``RX_STALE`` reads 0, or the
-same answer carries an ``OUT_OF_FRAME`` event. It is therefore seen in the
-``reg_clk`` domain, at most 8 ``reg_clk`` cycles after ``RX_IN_FRAME``
-rises in the receive domain, at the same edge as the copy changes to 1, and
-a read of ``STATUS`` at that edge already shows ``RX_IN_FRAME`` 1. The
-rules for the other bits hold for it too: a write of 1 clears it, an answer
-that sets it in the cycle a write clears it wins, and ``reg_irq`` follows
-one edge after it is set with ``IRQ_ENABLE`` bit 7 at 1.
+same answer carries an ``OUT_OF_FRAME`` event. The bit is set in the
+``reg_clk`` domain, on the answer of the round after the line came into
+frame (at most 8 ``reg_clk`` cycles later, as for every event). In the
+first case the copy changes to 1 at the same edge, so a ``STATUS`` read
+that starts at that edge already shows ``RX_IN_FRAME`` 1. The first
+alignment after power-up, or after ``rx_reset_n``, from which the line
+restarts out of frame, is a regain too. The rules for the other bits hold
+for it as well: a write of 1 clears it, an answer that sets it in the cycle
+a write clears it wins, and ``reg_irq`` follows one edge after it is set
+with ``IRQ_ENABLE`` bit 7 at 1.
 
 The copy is refreshed every round, and the line needs four frames to lose
-frame and two to regain it (about 750 us), so a loss and a regain never fall
-between two answers while ``reg_clk`` runs. Where they do (``reg_clk``
-stopped or the rounds held off across both), the answer carries the
-``OUT_OF_FRAME`` event with the line in frame, and both bits are set at the
-same edge, so no regain goes unseen. The first receive answer after
-``reg_reset_n`` finds the copy stale and sets ``FRAME_REGAINED`` only if it
-carries an ``OUT_OF_FRAME`` event, so a reset of the register clock domain
-alone never reports a regain that the line did not make. After
-``rx_reset_n`` the line restarts out of frame, so the bit is set once the
-line is in frame again.
+frame and two to regain it (about 750 us), so while ``reg_clk`` runs and
+the receive domain answers, a loss and a regain never fall between two
+answers. Where they do (``reg_clk`` stopped, or ``reg_reset_n`` held across
+both), the next answer carries the ``OUT_OF_FRAME`` event with the line in
+frame, and both bits are set at the same edge. A stale copy is never taken
+for a loss: the first answer after ``reg_reset_n``, after ``RX_STALE`` was
+set by answers from ``rx_reset_n``, or after a stopped receive clock sets
+``FRAME_REGAINED`` only if it carries an ``OUT_OF_FRAME`` event. A reset of
+the register clock domain alone therefore never reports a regain that the
+line did not make. The price is that a regain whose loss was already in
+the copy is missed when the receive clock stops after the loss and the
+line is in frame by the first answer after the clock returns, which needs
+the aligner to find frame within that first round.
 
 Receive stream
 --------------

@@ -1,0 +1,16 @@
+deliberate test bug: FRAME_REGAINED takes the falling edge of the RX_IN_FRAME
+copy, so it is set when the line loses frame instead of when it regains it.
+
+--- a/rtl/register_block.sv
++++ b/rtl/register_block.sv
+@@ -293,8 +293,8 @@
+ 
+   // Frame regained: the copy goes from 0 to 1, or a round reports a loss of
+   // frame and in frame together. A stale copy after reg_reset_n is not a loss.
+-  assign irq_events[7] = rx_complete && rx_answer_taken && rx_answer_in_frame
+-      && ((!rx_in_frame && !rx_stale) || rx_answer_events[0]);
++  assign irq_events[7] = rx_complete && rx_answer_taken && !rx_answer_in_frame
++      && ((rx_in_frame && !rx_stale) || rx_answer_events[0]);
+ 
+   register_irq #(.SOURCES(8)) u_irq (
+     .reg_clk      (reg_clk),
