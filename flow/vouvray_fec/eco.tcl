@@ -71,6 +71,11 @@ foreach entry $eco_new_registers {
         error "no scan twin for $master"
     }
     set sibling [$block findInst $sibling_name]
+
+    # The netlist reader keeps the brackets of an escaped name as \[ and
+    # \], and the DEF and the parasitics are written from that name, so
+    # the new flop takes the same form as its neighbours.
+    set name [string map {[ \\[ ] \\]} $name]
     set flop [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$flavor] $name]
     foreach pin {CLK SE} {
         [$flop findITerm $pin] connect [[$sibling findITerm $pin] getNet]
