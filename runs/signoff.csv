@@ -28,3 +28,18 @@ vouvray_fec,setup_slack_ns,0.055421
 vouvray_fec,synth_cells,39676
 vouvray_fec,timed_endpoints,62292
 vouvray_fec,wire_length_um,584352
+vouvray_fec_eco,bench_codeword_cycles,31
+vouvray_fec_eco,bench_decode_cycles,496
+vouvray_fec_eco,cell_area_um2,8217.45
+vouvray_fec_eco,core_area_um2,188940
+vouvray_fec_eco,die_area_um2,192715
+vouvray_fec_eco,excepted_endpoints,4452
+vouvray_fec_eco,exceptions,11
+vouvray_fec_eco,hold_slack_ns,0.017709
+vouvray_fec_eco,max_delays_ns,14.215
+vouvray_fec_eco,period_ns,1
+vouvray_fec_eco,power_mw,149.338
+vouvray_fec_eco,setup_slack_ns,0.05548
+vouvray_fec_eco,synth_cells,39225
+vouvray_fec_eco,timed_endpoints,62300
+vouvray_fec_eco,wire_length_um,587454
