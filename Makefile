@@ -318,8 +318,9 @@ $(1)-handoff: $(1)-handoff-views $(1)-handoff-sdc
 		$$(call gather,$(1),$$($(1)_handoff_sdc_$$(mode)_$$(corner)),$(1).$$(mode).$$(corner).sdc,rule $(1)-handoff-sdc (scripts/handoff/write_sdc.tcl) from $$(handoff_stage_$(1))$$(comma) $$(mode) mode$$(comma) $$(corner) corner$$(comma) read back by scripts/handoff/check_sdc.tcl);))
 endef
 
-# $(1) level, $(2) source, $(3) hand-off name, $(4) origin
-gather = cp $(2) $(HANDOFF_DIR)/$(1)/$(3) && echo '$(1)/$(3)|$(4)' >> $(BUILD)/$(1)/handoff.origins
+# $(1) level, $(2) source, $(3) hand-off name, $(4) origin, whose
+# apostrophes are quoted for the shell
+gather = cp $(2) $(HANDOFF_DIR)/$(1)/$(3) && echo '$(1)/$(3)|$(subst ','\'',$(4))' >> $(BUILD)/$(1)/handoff.origins
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
 
