@@ -875,6 +875,13 @@ $(ECO_BUILD)/vouvray_fec.gds: $(ECO_BUILD)/9_eco.odb $(BUILD)/decoder_slice/deco
 .PHONY: vouvray_fec_eco-gds
 vouvray_fec_eco-gds: $(ECO_BUILD)/vouvray_fec.gds
 
+# A picture of the ECO's area for the documents: the cells near the register
+# block as outlines, the added gates in red and the two new flops in blue.
+.PHONY: vouvray_fec_eco-picture
+vouvray_fec_eco-picture: $(ECO_BUILD)/9_eco.odb
+	LEFS='$(call kit,$$kit_cell_lefs)' DEF=$(ECO_BUILD)/9_eco.def CONES=$(ECO_BUILD)/eco_cones.tcl \
+		AREA='95 0 160 145' PICTURE=doc/images/vouvray_fec_eco.png klayout -zz -r flow/vouvray_fec/eco_picture.py
+
 # ECO VIEWS
 # The top's abstract and timing views of release 1.1, from the ECO's
 # database, each corner's Liberty in a session of its own as for release 1.0.
