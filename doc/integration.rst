@@ -9,8 +9,10 @@ signal pins on the west, south and east edges of the lower leg. These notes
 give what chip integration needs. Port timing is specified in Vouvray-FEC
 interface, section Top-level ports, and the floorplan in Top-level
 floorplan. Figures of the top come from run release-01 (the layout
-top-route-10) and those of the slice from slice-route-07, which release-01
-rebuilt byte for byte (Runs), unless a section says otherwise.
+top-route-10, release 1.0) and those of the slice from slice-route-07,
+which release-01 rebuilt byte for byte (Runs), unless a section says
+otherwise. Release 1.1 changes the top by an ECO that leaves these figures
+within 0.6 ps and 0.01 mW (section Release 1.1).
 
 Outline and notch
 -----------------
@@ -486,7 +488,7 @@ slice-route-07 netlist in each slice, without a fault.
      - true
    * - 37
      - ``reg_clk``
-     - 483
+     - 485 (483 in release 1.0)
      - inverted
    * - 38 to 42
      - ``core_clk``
@@ -505,8 +507,8 @@ slice-route-07 netlist in each slice, without a fault.
      - 864
      - true
 
-The block holds 49,400 scan flops, 13,728 of them in the top and 8,918 in
-each slice. The longest chain takes 1,123 shifts, 11.23 us at 100 MHz. Every
+The block holds 49,402 scan flops, 13,730 of them in the top and 8,918 in
+each slice (release 1.0: 49,400 and 13,728). The longest chain takes 1,123 shifts, 11.23 us at 100 MHz. Every
 scan flop has only an inverted output, so each stage inverts and a chain of
 odd length returns the complement of what was shifted in.
 
@@ -567,7 +569,8 @@ Views and what they rest on
 ---------------------------
 
 Both levels sign off: release-01 gave SIGNOFF PASS on the slice and on the
-top from one clean ``make signoff``, with every project check passing.
+top from one clean ``make signoff``, with every project check passing, and
+release-02 gave SIGNOFF PASS on the slice and on release 1.1's top.
 
 - The RAMs (``fakeram7_256x256``, ``fakeregfile_128x64``) are the kit's
   placeholders. They have a LEF, one typical Liberty view and no layout. The
@@ -594,9 +597,19 @@ Hand-off files
 
 ``make handoff`` gathers every view of both levels from the finished
 layouts in ``build/handoff/LEVEL/`` and writes ``build/handoff/manifest.txt``,
-which gives the commit, the checksum of each level's finish stamp (whose
-chain of stage stamps covers every input of the layout), and each file's
-size, SHA-256 and origin. ``make signoff`` ends with it.
+which gives the release and the commit, the checksum of each layout's
+stamp (whose chain of stage stamps covers every input of the layout), and
+each file's size, SHA-256, whether release 1.0 had the same file, and its
+origin. ``make signoff`` ends with it.
+
+Release 1.1 hands off the slice as release 1.0 did and the top from the
+ECO (``build/vouvray_fec_eco/``): its database, DEF, netlist, SPEF and GDS
+come from the ECO stage, and its LEF, Liberty views, standalone SDCs and
+clock reports are written from the ECO's database. Release 1.0's manifest
+is kept as ``runs/release_1_0_manifest.txt``, and ``make signoff`` checks
+that the rebuilt release 1.0 layouts still equal it. The top's pins and
+outline do not change between the releases, and its abstract changes only
+in implant shapes (Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -650,3 +663,31 @@ size, SHA-256 and origin. ``make signoff`` ends with it.
 
 A chip flow should take the standalone SDCs. The project's SDCs are handed
 off as the source of the constraints.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``FRAME_REGAINED`` interrupt (``IRQ_STATUS`` and
+``IRQ_ENABLE`` bit 7) and reads ``ID`` as 0x5646_0101 (Vouvray-FEC
+interface, sections Revisions and Interrupts). It was made as an ECO on
+release 1.0's routed top, so for chip integration:
+
+- Ports, pin shapes and order, outline, notch, keep-outs, supply grid and
+  bumps are those of release 1.0. The LEF abstract keeps the same 326 pins
+  and routing-layer blockages; only its threshold-voltage implant shapes
+  over the new cells differ.
+- Every cell of release 1.0 stays where it was. The ECO added 113 cells
+  (two scan flops and 111 gates) beside the register block's flops, within
+  x = 106 to 145 um and y = 1 to 141 um, and removed 24 gates.
+- The two new flops sit on the ``reg_clk`` leaves of their neighbours
+  (bits 6) and take their place in scan chain 37, which grows from 483 to
+  485 flops and still inverts.
+- The slice is unchanged, byte for byte.
+- The top's timing, clocks, power and drop are those of release 1.0
+  within 0.6 ps and 0.01 mW: setup +55.5 ps and hold +17.7 ps at sign-off,
+  flat +46.8 ps (SS) and +17.5 ps (FF), IR drop 1.38% and 1.40%, and
+  ``reg_clk`` with two more sinks, 158.7 ps insertion at SS (run record
+  "Release 1.1: the FRAME_REGAINED ECO on the released top", section Before
+  and after, run release-02).
+- Its hand-off manifest names release 1.1 and marks each file as the same
+  as, or changed from, release 1.0's.

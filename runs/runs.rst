@@ -309,3 +309,33 @@ the mutant runs of both levels are recorded in ``vouvray_fec_04_mutants.rst``.
      - 0
      - 6,145.7 slice, 8,210.2 top
      - SIGNOFF PASS at both levels, own checks 21 of 21; signoff run --release SIGNOFF PASS on both levels; see vouvray_fec_12_release_run.rst
+   * - top-eco-01
+     - vouvray_fec_eco
+     - ECO trials on release 1.0's finished top, first whole sign-off
+     - +58.7 (router, after the edit)
+     - 0
+     - +17.9 (router)
+     - 0
+     - 0
+     - 8,217.4
+     - fillers left to the router moved nine cells; M2 to M5 only rerouted every net above M5 (17,622 violations); unescaped flop names failed power and IR; see vouvray_fec_13_release_1_1_eco.rst
+   * - release-02
+     - both
+     - make signoff from a clean checkout of de5c6e6 (release 1.0 rebuilt, the ECO applied)
+     - +93.0 slice, +55.5 ECO top (sign-off); +46.8 (flat)
+     - 0
+     - +15.4 slice, +17.7 ECO top (sign-off); +17.5 (flat, FF)
+     - 0
+     - 0
+     - 6,145.7 slice, 8,217.4 top
+     - SIGNOFF PASS on decoder_slice and vouvray_fec_eco; 113 cells added, 24 removed, 0 moved, 256 nets rerouted; own checks 25 of 26 (make handoff failed on a quoting error); see vouvray_fec_13_release_1_1_eco.rst
+   * - release-03
+     - both
+     - make signoff from a clean checkout of 7ef5b3b, stopped in the ECO top's sign-off
+     - (as release-02)
+     -
+     - (as release-02)
+     - 0
+     - 0
+     - 6,145.7 slice, 8,217.4 top
+     - release 1.0 byte for byte, the same ECO DEF and GDS as release-02; SIGNOFF PASS on decoder_slice; 16 checks of vouvray_fec_eco passed when it was stopped to free memory for the release run; see vouvray_fec_13_release_1_1_eco.rst
