@@ -957,12 +957,10 @@ eco_fault_cases := stale_copy loss_in_answer enable_width edge_inverted
 eco_fault_check_stale_copy := reg_reset_n alone: no FRAME_REGAINED from the first receive answer
 eco_fault_check_enable_width := IRQ_ENABLE bit 7 written 1 with FRAME_REGAINED set: reg_irq rises
 eco_fault_check_edge_inverted := loss of frame: RX_IN_FRAME 0, OUT_OF_FRAME set, FRAME_REGAINED clear
+eco_fault_check_loss_in_answer := reg_reset_n across a loss and a regain: the first receive answer sets OUT_OF_FRAME and FRAME_REGAINED at the same edge
 
-# Known misses, run but not counted. loss_in_answer matters only when a loss
-# and a regain of frame fall within one receive answer, that is about 750 us
-# with no rounds. The run keeps reg_clk going and holds reg_reset_n for
-# 300 ns only, so no answer carries OUT_OF_FRAME with the line in frame.
-eco_fault_misses := loss_in_answer
+# Known misses, run but not counted.
+eco_fault_misses :=
 
 eco_fault_dir = $(BUILD)/eco/fault_$(1)
 eco_fault_files = $(subst $(ECO_SOURCES)/,$(call eco_fault_dir,$(1))/,$(call json,$(eco_design),["files"]) \

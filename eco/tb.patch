@@ -100,14 +100,15 @@
      wait_rx(FIRST_ID, 200);
      plant_line_bits(FIRST_ID + 1, expected_b1, expected_b2);
      wait_rx(FIRST_ID + 1, 100);
-@@ -1572,6 +1595,295 @@
+@@ -1572,6 +1595,341 @@
      check(value[IRQ_OUT_OF_FRAME], "OUT_OF_FRAME raised");
    endtask
  
 +
 +  // FRAME_REGAINED on a generated line with FEC off: the first alignment
 +  // with the bit masked, each reset alone, a loss and regain of frame in
-+  // mid-traffic, and the regain after rx_reset_n.
++  // mid-traffic, the regain after rx_reset_n, and a loss and regain that
++  // fall between two receive answers.
 +  //
 +  // Rounds are 4 reg_clk cycles, so the bench takes the edge of the
 +  // receive answer from reg_irq at the loss of frame and places its
@@ -212,6 +213,9 @@
 +    int release_edge;
 +    int bad_first;
 +    int regain_id;
++    int lost_first;
++    int taken_edge;
++    int clear_edge;
 +    int train_acks [$];
 +    u_line.far_end_fec = 3'b000;              // FEC stays off, so the far end sends no parity
 +    start_traffic(1'b0, 1'b0);
@@ -391,20 +395,62 @@
 +    check_regain_edge("rx_reset_n", regain_id + 2, 1500);
 +    check_regain_bit(1'b1, "rx_reset_n: set once the line is in frame again");
 +    check_regain_time(regain_id + 2, "rx_reset_n");
++
++    // loss and regain of frame with reg_reset_n held across both
++    // Hold reg_reset_n rather than stop reg_clk, which would need a gate
++    // in the clock generator that every run shares.
++    lost_first = u_line.frame_id + 1;
++    for (int id = lost_first; id < lost_first + 4; id++) plant_bad_framing(id);
++    @(posedge reg_clk);
++    #1.0;
++    reg_reset_n = 1'b0;
++    u_host.judge = 1'b0;
++    wait_rx(lost_first + 5, 400);
++    @(posedge reg_clk);
++    #1.0;
++    reg_reset_n = 1'b1;
++    release_edge = reg_edge;
++    u_host.judge = 1'b1;
++    rises = irq_rises;
++
++    // IRQ_STATUS read back to back from release
++    // The enable write is taken at the edge the block leaves reset, with
++    // IRQ_STATUS still 0. The reads that follow start every fourth edge, one
++    // round apart, so at most one receive answer falls between two of them,
++    // and the first round's answer comes no later than 8 edges after it.
++    u_host.write(ADDR_IRQ_ENABLE, REGAINED);
++    taken_edge = ack_edge - 1;
++    clear_edge = taken_edge;
++    register_read(ADDR_IRQ_STATUS, value);
++    while (!value[IRQ_OUT_OF_FRAME] && !value[IRQ_FRAME_REGAINED] && ack_edge < release_edge + 40) begin
++      clear_edge = ack_edge - 1;
++      register_read(ADDR_IRQ_STATUS, value);
++    end
++    set_edge = irq_rise_edge - 1;
++    check(value[IRQ_OUT_OF_FRAME] && value[IRQ_FRAME_REGAINED] && ack_edge - 1 - clear_edge <= 4
++          && ack_edge - 1 <= taken_edge + 8,
++          $sformatf("reg_reset_n across a loss and a regain: the first receive answer sets OUT_OF_FRAME and FRAME_REGAINED at the same edge (IRQ_STATUS %08h, edges %0d, %0d)",
++                    value, clear_edge - release_edge, ack_edge - 1 - release_edge));
++    check(irq_rises == rises + 1 && set_edge > clear_edge && set_edge < ack_edge,
++          $sformatf("reg_reset_n across a loss and a regain: reg_irq rises once, in the round that sets FRAME_REGAINED (%0d rises, edge %0d)",
++                    irq_rises - rises, irq_rise_edge - release_edge));
++    read_regain_state(status, value);
++    check(status[STATUS_RX_IN_FRAME] && !status[STATUS_RX_STALE],
++          $sformatf("reg_reset_n across a loss and a regain: RX_IN_FRAME 1 and RX_STALE 0 after that answer (STATUS %08h)", status));
 +  endtask
 +
    `include "cross_check_runs.svh"
  
    initial begin
-@@ -1590,6 +1902,7 @@
+@@ -1590,6 +1948,7 @@
        "line_checks":   begin fork watchdog(1500.0); join_none test_line_checks(); end
        "backpressure":  begin fork watchdog(900.0); join_none test_backpressure(); end
        "registers":     begin fork watchdog(400.0); join_none test_registers(); end
-+      "frame_regained": begin fork watchdog(1300.0); join_none test_frame_regained(); end
++      "frame_regained": begin fork watchdog(2000.0); join_none test_frame_regained(); end
        "golden":        begin fork watchdog(1800.0); join_none test_golden(); end
        "loopback_campaign": begin fork watchdog(20000.0); join_none test_loopback_campaign(); end
        default: check(1'b0, {"known test name ", test_name});
-@@ -1597,4 +1910,22 @@
+@@ -1597,4 +1956,22 @@
      finish_run();
    end
  
