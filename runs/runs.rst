@@ -339,3 +339,23 @@ the mutant runs of both levels are recorded in ``vouvray_fec_04_mutants.rst``.
      - 0
      - 6,145.7 slice, 8,217.4 top
      - release 1.0 byte for byte, the same ECO DEF and GDS as release-02; SIGNOFF PASS on decoder_slice; 16 checks of vouvray_fec_eco passed when it was stopped to free memory for the release run; see vouvray_fec_13_release_1_1_eco.rst
+   * - release-04
+     - both
+     - make signoff from a clean checkout of b22970d, stopped in the slice's sign-off
+     - (as release-02)
+     -
+     - (as release-02)
+     - 0
+     - 0
+     - 6,145.7 slice, 8,217.4 top
+     - release 1.0 byte for byte; stopped when the bench gained a check; see vouvray_fec_13_release_1_1_eco.rst
+   * - release-05
+     - both
+     - make signoff from a clean checkout of a8dfd3e (release 1.0 rebuilt, the ECO applied)
+     - +93.0 slice, +55.5 ECO top (sign-off); +46.8 (flat)
+     - 0
+     - +15.4 slice, +17.7 ECO top (sign-off); +17.5 (flat, FF)
+     - 0
+     - 0
+     - 6,145.7 slice, 8,217.4 top
+     - SIGNOFF PASS on decoder_slice and vouvray_fec_eco; own checks 26 of 26 in one run, four of four ECO fault cases caught; record unchanged, the same ECO DEF and GDS as release-02; see vouvray_fec_13_release_1_1_eco.rst

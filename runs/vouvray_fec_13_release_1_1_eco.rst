@@ -19,6 +19,10 @@ Runs in this record:
 - release-03: the same command on commit 7ef5b3b, which quotes the
   apostrophe. Its figures are those of release-02 (the same DEF and GDS at
   every level), and its outcome is under Whole run below.
+- release-04 and release-05: the same command on commit b22970d, stopped
+  in the slice's sign-off when the bench gained a check, and on commit
+  a8dfd3e, which holds that check. Release-05 passed all 26 steps (Whole
+  run below).
 - The release runs of both levels, under Release runs.
 
 Unless a run is named, the figures below are from release-02.
@@ -29,7 +33,7 @@ Rebuilt release 1.0
 ``make signoff`` first rebuilds both levels of release 1.0 from ``rtl/``
 and the unchanged scripts. ``make check-release-1.0`` holds them to release
 1.0's manifest (``runs/release_1_0_manifest.txt``, from the clean build of
-a673d05 in run release-01); release-02 and release-03 both printed::
+a673d05 in run release-01); release-02 to release-05 each printed::
 
     PASS decoder_slice/decoder_slice.def d5ab0c21df5c1ad67dddae869f767e2a9a9be0c59e164a857df491c8f07cbae3
     PASS decoder_slice/decoder_slice.gds e608b010ca79cb515e986c03ded63295732c278bfe4e4ed00414f3d64b7c2820
@@ -162,10 +166,24 @@ through all 48 chains (13,730 scan flops of the top, chain 37 485 long),
 the four-state reset check on the patched RTL and the final netlists, the
 utilization check and the GDS merge. The patched testbench fails against
 release 1.0's RTL (19 of 45 checks of ``frame_regained``, 5 of
-``registers``), and ``make eco-fault-cases`` catches three of four faults
-planted in the new logic; the fourth, the ``OUT_OF_FRAME`` clause dropped,
-needs a loss and a regain within one receive answer, which the run does not
-make, and is a listed miss.
+``registers``), and ``make eco-fault-cases`` catches all four faults
+planted in the new logic. In release-02 the fourth, the ``OUT_OF_FRAME``
+clause dropped, was a listed miss: it matters only when a loss and a
+regain of frame fall between two receive answers, and the run held
+``reg_reset_n`` for 300 ns only. Commit a8dfd3e ends the run with
+``reg_reset_n`` held across four bad framing patterns and the regain that
+follows (750 us of line time) and checks that the first answer after the
+release sets ``OUT_OF_FRAME`` and ``FRAME_REGAINED`` together. Release-05
+printed::
+
+    PASS stale_copy: caught by 'reg_reset_n alone: no FRAME_REGAINED from the first receive answer' (13 s, 6 checks failed)
+    PASS loss_in_answer: caught by 'reg_reset_n across a loss and a regain: the first receive answer sets OUT_OF_FRAME and FRAME_REGAINED at the same edge' (12 s, 2 checks failed)
+    PASS enable_width: caught by 'IRQ_ENABLE bit 7 written 1 with FRAME_REGAINED set: reg_irq rises' (13 s, 17 checks failed)
+    PASS edge_inverted: caught by 'loss of frame: RX_IN_FRAME 0, OUT_OF_FRAME set, FRAME_REGAINED clear' (13 s, 21 checks failed)
+
+The run now simulates 1,878 us instead of 1,127 us and makes 48 checks
+instead of 45; the eleven other runs gave the same logs before and after
+the change.
 
 Before and after
 ----------------
@@ -333,9 +351,48 @@ stopped at 17:26 UTC, 61 minutes into that run. The release run of the
 ECO's top, started beside it at 15:42, had been killed by the kernel for
 want of memory at 16:30 (each sign-off of the top held about 17 GB), and
 both could not run to the end within the session, so release-03 was
-stopped to let the release run finish alone. No single ``make signoff``
-has therefore passed all 26 steps in one go: release-02 passed 25 and the
-26th, ``make handoff``, after the quoting fix in the same clone.
+stopped to let the release run finish alone. Up to release-03 no single
+``make signoff`` had passed all 26 steps in one go: release-02 passed 25
+and the 26th, ``make handoff``, after the quoting fix in the same clone.
+
+Release-04 (commit b22970d, from 19:23 UTC) rebuilt release 1.0 byte for
+byte (``check-release-1.0`` and its case passed) and the ECO's GDS, whose
+checksum was not taken, and was stopped in the slice's sign-off at 19:48
+when the bench gained the check of a loss and regain under ``reg_reset_n``
+(commit a8dfd3e), so that the whole run would be of the final bench.
+
+Release-05 is ``make signoff SIGNOFF_RECORD=--record MUTANT_CORES=6`` in a
+fresh clone of commit a8dfd3e with an empty build folder, at
+``THREADS=8``, from 19:49 to 21:43 UTC, alone on the machine. ``check-release-1.0`` printed the four
+checksums above, and its case failed on the changed file. The ECO wrote
+the same ``9_eco.def`` (SHA-256 43b0deb3...) and merged GDS (7db4f205...)
+as release-02. Its sign-off runs::
+
+    SIGNOFF PASS decoder_slice: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  bench        18 of 18 items passed, 507 s
+            note: the runs took 74 s in all; over 40 s makes gatesim and mutants slow
+    PASS  frozen       11 of 11 items passed, 452 s
+    PASS  routing      6 of 6 items passed, 4376 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS vouvray_fec_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+and its steps::
+
+    === signoff-run-decoder_slice passed in 1382 s
+    === signoff-run-vouvray_fec_eco passed in 4395 s
+    === flat-eco passed in 134 s
+    === flat-cases-eco passed in 125 s
+    === scan-shift-vouvray_fec_eco passed in 29 s
+    === reset-xcheck-eco passed in 29 s
+    === eco-bench-case passed in 13 s
+    === eco-fault-cases passed in 53 s
+    === handoff passed in 78 s
+    26 passed, 0 failed
+
+The record check wrote ``runs/signoff.csv`` again and left it unchanged
+(``git status`` clean in the clone), so release-05's sign-off figures are
+release-02's. The flat figures are the same too: setup +46.8 ps (SS) and
+hold +17.5 ps (FF), and the clock report as in the table above.
 
 Release runs
 ------------
@@ -370,12 +427,15 @@ Weak points
 
 - ``M6`` and ``M7`` are not frozen: the ECO routed the changed nets there
   again. M2 to M5 are not compared either.
-- The fault case that drops the ``OUT_OF_FRAME`` clause is not caught
-  (listed miss above).
+- A loss and a regain of frame between two answers is simulated with
+  ``reg_reset_n`` held, not with ``reg_clk`` stopped. Under
+  ``reg_reset_n`` the copy is stale, so ``RX_IN_FRAME`` is checked to read
+  1 after the answer rather than to stay 1 through it.
 - The mutant draw over the patched RTL (52 mutants in release-02's
   ``mutants.csv``) placed none in the new event rule of the register
   block; one control mutant hit the enable register that now holds bit 7
   (number 106, caught by ``registers``). The four fault cases stand in for
-  the draw there, three of them caught.
-- The bench now has twelve runs; they took 76 s of simulation in the ECO's
-  sign-off, against the 40 s aim.
+  the draw there, all four caught since commit a8dfd3e.
+- The bench now has twelve runs; they took 76 s of simulation in
+  release-02's sign-off of the ECO's top and 74 s in release-05's, with
+  the longer new run, against the 40 s aim.
