@@ -398,8 +398,9 @@ Release runs
 ------------
 
 ``signoff run --release`` compares the figures with the record and lets
-nothing stay open. Each ran from a checkout beside the locked limits, on
-copies of release-02's layouts:
+nothing stay open. Each ran from a checkout beside the locked limits, the
+first two on copies of release-02's layouts and the third on release-05's,
+which are the same files:
 
 - ``signoff/decoder_slice.toml --release -j 4`` at commit de5c6e6 (27
   minutes)::
@@ -422,6 +423,23 @@ copies of release-02's layouts:
       SIGNOFF PASS vouvray_fec_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
   Its figures equal release-02's record, which it compared.
+
+- ``signoff/vouvray_fec_eco.toml --release -j 6`` at commit a8dfd3e, on
+  release-05's layouts, from 21:43 to 22:57 UTC, beside CI for its first
+  15 minutes::
+
+      PASS  lock         1 of 1 items passed, 0 s
+      PASS  bench        18 of 18 items passed, 234 s
+              note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+      PASS  routing      6 of 6 items passed, 4414 s
+      PASS  goals        7 of 7 items passed, 0 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS vouvray_fec_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+  The slice's release run was not repeated: nothing that its configuration
+  reads changed after commit de5c6e6, since the new check is in the ECO's
+  patched bench only.
+
 Weak points
 -----------
 
