@@ -273,9 +273,10 @@ from reset leaves its snapshot registers unchanged, and the snapshot still
 completes. With every clock running a snapshot takes at most 16 ``reg_clk``
 cycles. A domain that has not answered for 63 ``reg_clk`` cycles has
 lost its clock, so it is left out: its snapshot registers keep their values
-and the snapshot completes. Counts that such a domain copies when its
-clock returns are not captured. The
-domains take their copies at different instants, so counts of different
+and the snapshot completes. When its clock returns, the domain may still
+take a request that went out before the time-out, and its counts since its
+previous snapshot are then lost. Otherwise the next snapshot captures them.
+The domains take their copies at different instants, so counts of different
 domains do not refer to one instant.
 
 ``DECODE_CYCLES_LAST`` is the number of core cycles from the last parity
@@ -306,11 +307,12 @@ Bit                      Event
 ``RX_OVERFLOW``          the output FIFO starts discarding (once per discard)
 ``TX_UNDERRUN``          the transmit line loses its stream (once per loss)
 ``SNAPSHOT_DONE``        a snapshot has loaded
-``TRIPLET_SUPPRESSED``   a flagged triplet starts read-out with more failed codewords
-                         than ``THRESHOLD``, or before all four slices reported it
-                         decoded
+``TRIPLET_SUPPRESSED``   a flagged triplet that was not discarded starts read-out with
+                         more failed codewords than ``THRESHOLD``, or before all four
+                         slices reported it decoded
 ``B1_ERROR``             a frame's B1 check finds at least one bit error
-``B2_ERROR``             a frame's B2 check finds at least one bit error
+``B2_ERROR``             a B2 word of a checked frame has a bit error (one frame can
+                         set the bit in several rounds)
 ``FRAME_REGAINED``       the receive line comes back into frame (revision 1.1)
 =======================  ===========================================================
 
@@ -349,15 +351,17 @@ Receive stream
 ``rx_data`` carries 32 bits of the scrambled line per ``rx_clk`` cycle,
 lane 0 earliest. ``rx_frame`` is high for one cycle with the word that
 holds frame byte 0 (the first A1), at any byte offset. The aligner keeps a
-frame counter of input words, which starts at word 0 in the first cycle
-after ``rx_reset_n``. While the line is out of frame, an ``rx_frame`` pulse
-on a word that is not the counter's word 0 reloads the counter there and
-restarts the search. In frame, ``rx_frame`` is ignored. At word 48 of row 0
+frame counter of input words, in which the word sampled at the first
+``rx_clk`` edge after the synchronized release of ``rx_reset_n`` is word 2.
+While the line is out of frame, an ``rx_frame`` pulse on a word that is not
+the counter's word 0 reloads the counter there and restarts the search. In
+frame, ``rx_frame`` is ignored. At word 48 of row 0
 the aligner looks for the framing pattern, frame bytes 190 to 193 (A1 A1 A2
 A2), at each of the four byte offsets. The line is in frame once the
 pattern is found at the same offset in two consecutive frames, and out of
 frame after four consecutive frames in which it is not found at that
-offset. ``RX_IN_FRAME`` and the in-frame mark of the words change at
+offset. The search for a new offset begins with the frame that follows the
+loss. ``RX_IN_FRAME`` and the in-frame mark of the words change at
 aligned word 50 of row 0. Out of frame, the counter keeps running, and the
 words keep the last offset until the pattern is found again. The words take
 a new offset at the first frame in which the pattern is found there, one
@@ -376,8 +380,13 @@ A word moves when ``pp_rx_valid`` and ``pp_rx_ready`` are both high at a
 low. ``pp_rx_frame`` is high with word 0 of every frame that the core
 counts. The core takes its frame timing from the receive line's counter,
 in frame or not, so ``pp_rx_frame`` also marks frames received out of
-frame. Words arrive at the line rate (one per 3.215 ns), so ``pp_rx_valid``
-is high in about one cycle in three when ``pp_rx_ready`` is held high.
+frame. A triplet start is not queued for read-out while four earlier starts
+are less than one ring delay (24,568 words) old, and a frame that an
+``rx_frame`` reload begins there has no ``pp_rx_frame`` mark. Only reloads
+out of frame can bring starts that close together, and the words are still
+delivered in order. Words arrive at the line rate (one per 3.215 ns), so
+``pp_rx_valid`` is high in about one cycle in three when ``pp_rx_ready`` is
+held high.
 
 Latency. With ``pp_rx_ready`` held high and ``rx_clk`` running, FEC on or
 off, a word moves at ``pp_rx_data`` 24,576.04 to 24,576.35 ``rx_clk``
@@ -401,7 +410,8 @@ discarded when any word of it, or of the next triplet up to that triplet's
 last parity word, is out of frame, carries a frame start where the core's
 count has none, or follows a gap of 12 core cycles without a word (which
 ``rx_reset_n`` causes). A triplet whose first word is out of frame is not
-flagged.
+flagged. A discarded triplet loses its flag. It is read out uncorrected,
+raises no event and adds to no counter.
 
 Stalls. The output FIFO holds 32 words ahead of the ``pp_rx_data``
 register. With ``pp_rx_ready`` high the FIFO
@@ -566,7 +576,8 @@ Effect on the ports and the traffic:
   whose parity it carried (``lane_discard``). No words reach the ring while the reset lasts, so
   ``pp_rx_valid`` falls once the output FIFO is empty. Afterwards the words
   received before the reset leave as new words arrive, delayed by the
-  reset's length, and words received after it keep the fixed latency.
+  reset's length and by one period for each word dropped after the release,
+  and words received after it keep the fixed latency.
   Triplets received before the reset and fully decoded are still corrected.
 - ``tx_reset_n`` alone. While the reset is held, ``tx_data`` carries the
   unscrambled A1 word 0xF6F6_F6F6 from edge 8 in the numbering above (the
@@ -601,9 +612,12 @@ A first access after a reset ends:
   is still low. It moves at the first edge with ``pp_tx_ready`` high, if it
   is still offered. Words before the first frame-start word are discarded by
   the transmit line.
-- After ``rx_reset_n``: the word sampled at ``rx_data`` at the first
-  ``rx_clk`` edge after the synchronized release is the first to enter the
-  FIFO, 4 edges later. Words enter one per cycle from then on.
+- After ``rx_reset_n``: of the words sampled at ``rx_data`` from the first
+  ``rx_clk`` edge after the synchronized release, up to the first four are
+  dropped while the receive FIFO finishes its flush handshake with the core.
+  The fifth is the first that always enters the FIFO, 4 edges after it is
+  sampled, and words enter one per cycle from then on. The dropped words
+  are out of frame, as the line restarts out of frame.
 - After ``core_reset_n``: a register read of a core register in the first
   cycle returns the last copy, with ``CORE_STALE`` set if a round was
   answered during the reset. A core reset shorter than a round (40 ns) may
@@ -744,7 +758,9 @@ The parity bytes are numbered q = 0 to 215 by counting ``lane_parity`` since
 is not the current write bank. ``lane_parity`` and ``lane_zero`` are never
 both high. A codeword is decoded once its group's parity bytes have arrived
 (byte 4 completes local index 2g, byte 8 completes 2g + 1). A codeword with
-zero syndromes is entered as clean at once. Any other goes to the engine,
+zero syndromes is entered as clean at the end of the 5th cycle after its
+last parity byte is at the port, and a ``status_done`` that it completes is
+high in the 6th. Any other goes to the engine,
 which takes one codeword per 31 cycles at 8 Chien positions, lowest local
 index first. When the engine is free, the codeword's correction entry is
 written at the end of the 47th cycle after its last parity byte is at the
