@@ -57,11 +57,22 @@ comma := ,
 
 # NETLIST CHANGES
 # The released netlist against a changed one, registers paired by name or
-# behaviour. The report lists every compare point that differs; a change
-# that leaves the netlists equal is an error. $(1) folder of the job, a real
+# behaviour. The report lists every compare point that differs, with no
+# cap on their number; a change that leaves the netlists equal is an error. $(1) folder of the job, a real
 # path, with the inputs in in/; $(2) top; $(3) Liberty files
 define netlist_changes
-	cd $(1) && eqcheck in/released.v in/changed.v --top $(2) --mode settled $(foreach lib,$(3),--lib $(abspath $(lib))) \
-		--const scan_en=0 --threads $(THREADS) --wall 1200 --report changes.json --log changes.log > run.log 2>&1; \
+	{ echo "input_paths: ['in/released.v', 'in/changed.v']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(abspath $(lib))'))]"; \
+	  echo "mode: settled"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "max_reported_differences: 100000"; \
+	  echo "report_json: changes.json"; \
+	  echo "log_file: changes.log"; \
+	} > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -12 run.log; [ $$status -eq 1 ]
 endef
