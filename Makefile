@@ -882,6 +882,78 @@ vouvray_fec_eco-picture: $(ECO_BUILD)/9_eco.odb
 	LEFS='$(call kit,$$kit_cell_lefs)' DEF=$(ECO_BUILD)/9_eco.def CONES=$(ECO_BUILD)/eco_cones.tcl \
 		AREA='95 0 160 145' PICTURE=doc/images/vouvray_fec_eco.png klayout -zz -r flow/vouvray_fec/eco_picture.py
 
+# RELEASE 1.2 ECO
+# Release 1.2 is release 1.1's routed top with the transmit parity of A1 and
+# A2 and the receive count across a stopped rx_clk repaired. Its patches
+# follow release 1.1's on another copy, the registers that change are found
+# against release 1.1's netlist, and the same ECO script edits release
+# 1.1's finished layout. New gates, nets and fillers take the prefix eco12.
+REL12_SOURCES := $(BUILD)/eco_1_2/src
+REL12_BUILD := $(BUILD)/vouvray_fec_1_2
+rel12_design := designs/vouvray_fec_1_2.json
+rel12_patches := $(eco_patches) eco/rtl_1_2.patch eco/tb_1_2.patch
+
+$(REL12_SOURCES)/stamp: FORCE
+	$(call content_stamp,$@,$(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv) $(rel12_patches))
+
+$(REL12_SOURCES)/applied: $(REL12_SOURCES)/stamp
+	rm -rf $(REL12_SOURCES)/rtl $(REL12_SOURCES)/tb
+	cp -r rtl tb $(REL12_SOURCES)/
+	$(foreach patch,$(rel12_patches),patch --quiet --no-backup-if-mismatch -p1 -d $(REL12_SOURCES) < $(patch) &&) true
+	touch $@
+
+.PHONY: rel12-sources
+rel12-sources: $(REL12_SOURCES)/applied
+
+vouvray_fec_1_2_files = $(call json,$(rel12_design),["files"])
+
+$(REL12_BUILD)/stamps/synth: $(REL12_SOURCES)/applied decoder_slice-views FORCE
+	$(call content_stamp,$@,$(rel12_design) $(vouvray_fec_1_2_files) $(vouvray_fec_sdc) $(vouvray_fec_macro_libs_slow) \
+		tools/synth.tcl tools/tools.mk flow/common/kit.tcl)
+
+$(REL12_BUILD)/1_synth.v: $(REL12_BUILD)/stamps/synth
+	@mkdir -p $(REL12_BUILD)/logs
+	$(call synthesize,vouvray_fec_1_2,vouvray_fec,$(vouvray_fec_1_2_files),$(vouvray_fec_sdc),$(vouvray_fec_boxes),$(vouvray_fec_macro_libs_slow))
+
+.PHONY: vouvray_fec_1_2-synth
+vouvray_fec_1_2-synth: $(REL12_BUILD)/1_synth.v
+
+rel12_changes_dir = $(realpath $(BUILD))/vouvray_fec_1_2/changes
+
+$(REL12_BUILD)/changes/changes.json: $(ECO_BUILD)/1_synth.v $(REL12_BUILD)/1_synth.v
+	rm -rf $(REL12_BUILD)/changes && mkdir -p $(REL12_BUILD)/changes/in
+	cp $(ECO_BUILD)/1_synth.v $(REL12_BUILD)/changes/in/released.v
+	cp $(REL12_BUILD)/1_synth.v $(REL12_BUILD)/changes/in/changed.v
+	$(call netlist_changes,$(rel12_changes_dir),vouvray_fec,$(call kit,$$kit_libs(slow)) $(vouvray_fec_macro_libs_slow))
+
+$(REL12_BUILD)/eco_cones.tcl: $(REL12_BUILD)/changes/changes.json flow/vouvray_fec/eco_cones.py
+	python3 flow/vouvray_fec/eco_cones.py --released $(ECO_BUILD)/1_synth.v --changed $(REL12_BUILD)/1_synth.v \
+		--equivalence $< --macro-lib $(vouvray_fec_macro_libs_slow) --prefix eco12 --out $@ --summary $(REL12_BUILD)/eco_cones.txt
+
+$(REL12_BUILD)/stamps/eco: $(ECO_BUILD)/9_eco.odb $(REL12_BUILD)/eco_cones.tcl FORCE
+	$(call content_stamp,$@,$(ECO_BUILD)/stamps/eco $(REL12_BUILD)/eco_cones.tcl flow/vouvray_fec/eco.tcl \
+		$(wildcard flow/common/*.tcl) flow/vouvray_fec/config.tcl $(vouvray_fec_sdc) tools/tools.mk tools/router_hooks.tcl)
+
+$(REL12_BUILD)/9_eco.odb: private THREADS := $(ROUTE_THREADS)
+$(REL12_BUILD)/9_eco.odb: $(REL12_BUILD)/stamps/eco
+	@mkdir -p $(REL12_BUILD)/logs
+	$(router_env_vouvray_fec) FLOW_BUILD=$(REL12_BUILD) ECO_START=$(ECO_BUILD)/9_eco.odb ECO_PREFIX=eco12 \
+		ECO_CONES=$(REL12_BUILD)/eco_cones.tcl $(call router,vouvray_fec,flow/vouvray_fec/eco.tcl,$(REL12_BUILD)/logs/eco.log)
+	@grep -v '^  swept' $(REL12_BUILD)/reports/eco.txt
+
+.PHONY: vouvray_fec_1_2-eco
+vouvray_fec_1_2-eco: $(REL12_BUILD)/9_eco.odb
+
+$(REL12_BUILD)/vouvray_fec.gds: $(REL12_BUILD)/9_eco.odb $(BUILD)/decoder_slice/decoder_slice.gds flow/common/merge_gds.py
+	$(KLAYOUT_PYTHON) flow/common/merge_gds.py --def $(REL12_BUILD)/9_eco.def \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top vouvray_fec \
+		--lef $(call kit,[concat $$kit_tech_lef $$kit_cell_lefs]) $(vouvray_fec_macro_lefs) \
+		--gds $(kit_gds) $(BUILD)/decoder_slice/decoder_slice.gds --black-box $(vouvray_fec_black_boxes) --out $@ \
+		> $(REL12_BUILD)/logs/gds.log 2>&1 || { tail -5 $(REL12_BUILD)/logs/gds.log; false; }
+
+.PHONY: vouvray_fec_1_2-gds
+vouvray_fec_1_2-gds: $(REL12_BUILD)/vouvray_fec.gds
+
 # ECO VIEWS
 # The top's abstract and timing views of release 1.1, from the ECO's
 # database, each corner's Liberty in a session of its own as for release 1.0.

@@ -12,6 +12,11 @@ set start_instances [llength [$block getInsts]]
 # The cones of the changed registers, from the changed netlist
 source $::env(ECO_CONES)
 
+# Names of the new gates, nets and fillers, which must differ from those
+# of an earlier ECO on the same layout
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
+set filler_prefix "[string toupper $eco_prefix]_FILLER_"
+
 # Placement and routing follow the edits below from here on.
 start_edits
 
@@ -133,6 +138,10 @@ set queue $cut_nets
 while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+
+    # A net can be queued twice, by two cut registers or two pins of one
+    # swept gate, and is gone the second time.
+    if {[info exists swept_nets($net)]} continue
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
     set driver ""
     set loads 0
@@ -162,6 +171,7 @@ while {[llength $queue] > 0} {
         }
         odb::dbInst_destroy $driver
     }
+    set swept_nets($net) 1
     odb::dbNet_destroy $net
 }
 
@@ -280,7 +290,7 @@ foreach filler $cleared {
     $inst setPlacementStatus PLACED
     incr restored
 }
-filler_placement -prefix ECO_FILLER_ [concat {*}[lmap flavor $kit_flavors {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
+filler_placement -prefix $filler_prefix [concat {*}[lmap flavor $kit_flavors {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
 global_connect
 check_placement -verbose
 require_supplies
@@ -333,4 +343,4 @@ report_tns -digits 1 >> $build/reports/eco_slack.txt
 report_worst_slack -min -digits 1 >> $build/reports/eco_slack.txt
 report_checks -path_delay max -group_path_count 4 -digits 1 > $build/reports/eco_paths.txt
 report_checks -path_delay min -group_path_count 4 -digits 1 >> $build/reports/eco_paths.txt
-report_checks -path_delay min_max -through [get_pins -of_objects [get_cells eco_cell_*]] -digits 1 > $build/reports/eco_cone_paths.txt
+report_checks -path_delay min_max -through [get_pins -of_objects [get_cells ${eco_prefix}_cell_*]] -digits 1 > $build/reports/eco_cone_paths.txt

@@ -96,6 +96,7 @@ def main():
     parser.add_argument("--macro-lib", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--prefix", default="eco", help="start of the names of the new nets and gates")
     arguments = parser.parse_args()
 
     read_macro_outputs(arguments.macro_lib)
@@ -183,7 +184,7 @@ def main():
     local = {}
 
     def local_net(net):
-        return local.setdefault(net, f"eco_net_{len(local)}")
+        return local.setdefault(net, f"{arguments.prefix}_net_{len(local)}")
 
     with open(arguments.out, "w") as out:
         out.write(f"# Written by flow/vouvray_fec/eco_cones.py from {arguments.changed}\n")
@@ -206,7 +207,7 @@ def main():
         for index, name in enumerate(gates):
             master, pins = changed[name]
             connections = " ".join(f"{pin} {local_net(net)}" for pin, net in sorted(pins.items()))
-            out.write(f"    {{eco_cell_{index} {master} {{{connections}}}}}\n")
+            out.write(f"    {{{arguments.prefix}_cell_{index} {master} {{{connections}}}}}\n")
         out.write("}\n")
 
     with open(arguments.summary, "w") as summary:
