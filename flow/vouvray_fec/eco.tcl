@@ -8,6 +8,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set start_instances [llength [$block getInsts]]
+# The names of the released layout's cells
+foreach inst [$block getInsts] {
+    set released_name([$inst getName]) 1
+}
 
 # The cones of the changed registers, from the changed netlist
 source $::env(ECO_CONES)
@@ -185,26 +189,157 @@ foreach inst $new_cells {
         $inst setPlacementStatus PLACED
     }
 }
-for {set round 0} {$round < 4} {incr round} {
-    foreach inst $new_cells {
-        if {[string match SDF* [[$inst getMaster] getName]]} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} continue
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
+
+# The mean place of the neighbours of $inst over nets of at most
+# $most_pins pins, counting only the cells that have a place: those of the
+# released layout and the new gates in $settled. Empty if there are none.
+proc neighbour_mean {inst most_pins settled} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set others [$net getITerms]
+        if {[llength $others] > $most_pins} continue
+        foreach other $others {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} continue
+            if {[info exists ::released_name([$neighbour getName])] || [dict exists $settled [$neighbour getName]]} {
                 lassign [$neighbour getLocation] x y
                 lappend xs $x
                 lappend ys $y
             }
         }
-        if {[llength $xs] == 0} continue
-        set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-        set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-        $inst setLocation $x $y
+    }
+    if {[llength $xs] == 0} {
+        return {}
+    }
+    return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+if {!$eco_repair} {
+    for {set round 0} {$round < 4} {incr round} {
+        foreach inst $new_cells {
+            if {[string match SDF* [[$inst getMaster] getName]]} continue
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} continue
+                    lassign [$neighbour getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {[llength $xs] == 0} continue
+            set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+            set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            $inst setLocation $x $y
+        }
+    }
+} else {
+    # With ECO_REPAIR set, a gate counts only neighbours that already have
+    # a place, and nets of more than eight pins do not pull it. Otherwise
+    # the gates still at the start pull every gate of a wide decode towards
+    # it: release 1.2's position_data gates landed 250 um from their
+    # registers. A gate whose nets are all wide is placed by them at the
+    # end, from its placed neighbours.
+    set settled {}
+    for {set round 0} {$round < 6} {incr round} {
+        foreach inst $new_cells {
+            if {[string match SDF* [[$inst getMaster] getName]]} continue
+            set place [neighbour_mean $inst 8 $settled]
+            if {$place eq {}} continue
+            $inst setLocation {*}$place
+            dict set settled [$inst getName] 1
+        }
+    }
+    foreach inst $new_cells {
+        if {[string match SDF* [[$inst getMaster] getName]] || [dict exists $settled [$inst getName]]} continue
+        set place [neighbour_mean $inst 1000000 $settled]
+        if {$place ne {}} {
+            $inst setLocation {*}$place
+        }
+    }
+}
+
+# REPAIR OF THE NEW CONES
+# With ECO_REPAIR set, the new gates are sized and buffered before they are
+# placed. The cones come at the sizes that synthesis chose for its own
+# placement, and here they drive wires across a finished layout: release
+# 1.2's position_data cone, one decode gate to 32 registers spread over the
+# transmit core, missed setup by 603 ps at minimum size. Every cell and net
+# of the released layout is held by dont_touch and its placement made firm
+# meanwhile, so that repair changes only the new gates and the nets that
+# they drive, and both are lifted again afterwards. Cells that repair adds join the new cells.
+set repaired {}
+if {$eco_repair} {
+    set new_names {}
+    foreach inst $new_cells {
+        dict set new_names [$inst getName] 1
+    }
+    set new_nets {}
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                set driver_new 0
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [dict exists $new_names [[$other getInst] getName]]} {
+                        set driver_new 1
+                    }
+                }
+                if {$driver_new} {
+                    dict set new_nets [$net getName] 1
+                }
+            }
+        }
+    }
+    set held_by_repair {}
+    set placed_by_repair {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $new_names [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend placed_by_repair $inst
+        }
+        if {[$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend held_by_repair $inst
+    }
+    foreach net [$block getNets] {
+        if {[dict exists $new_nets [$net getName]] || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held_by_repair $net
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1 > $build/reports/eco_repair.txt
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+    set_case_analysis 0 [get_ports scan_en]
+    report_worst_slack -max -digits 1 >> $build/reports/eco_repair.txt
+    report_worst_slack -min -digits 1 >> $build/reports/eco_repair.txt
+    foreach object $held_by_repair {
+        $object setDoNotTouch 0
+    }
+    foreach inst $placed_by_repair {
+        $inst setPlacementStatus PLACED
+    }
+    # Repair may remove or rebuild cone gates, so the new cells are taken
+    # again from the names that the released layout did not have.
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {[info exists released_name([$inst getName])]} continue
+        lappend new_cells $inst
+        if {![dict exists $new_names [$inst getName]]} {
+            lappend repaired $inst
+        }
     }
 }
 
@@ -317,7 +452,10 @@ set changed_nets [lsort [lmap name [array names touched_nets] {
 set report [open $build/reports/eco.txt w]
 puts $report "start: $::env(ECO_START)"
 puts $report "instances before: $start_instances, after: [llength [$block getInsts]]"
-puts $report "cells added by the cones and new flops: [llength $new_cells]"
+puts $report "cells added by the cones and new flops: [expr {[llength $new_cells] - [llength $repaired]}]"
+if {[llength $repaired] > 0} {
+    puts $report "cells added by repair of the cones: [llength $repaired]"
+}
 puts $report "cells swept: [llength $removed]"
 foreach cell $removed {
     puts $report "  swept $cell"

@@ -1,10 +1,13 @@
-"""Picture of the ECO's area of the top: every placed standard cell near the
-register block as an outline, the cells that the ECO added filled in, and the
-two new flops in a colour of their own.
+"""Picture of an ECO's area of the top: every placed standard cell in the
+area as an outline, the cells that the ECO added filled in, and new flops in
+a colour of their own.
 
 Run with KLayout's Python (klayout -zz -r flow/vouvray_fec/eco_picture.py)
-and the settings DEF, CONES (the ECO's eco_cones.tcl), LEFS (the kit's cell
-LEFs), AREA ("x0 y0 x1 y1" in um) and PICTURE.
+and the settings DEF, LEFS (the kit's cell LEFs), AREA ("x0 y0 x1 y1" in
+um), PICTURE, and either CONES (release 1.1's eco_cones.tcl, whose gates and
+two flops are the new cells) or START_DEF (the layout that the ECO started
+from: every component that it lacks, fillers aside, is new, and an SDF* one
+is a new flop).
 """
 
 import os
@@ -41,6 +44,44 @@ def new_cells(cones):
     return set(gates), set(flops)
 
 
+def names_of(def_file):
+    """Names of every component of a DEF."""
+    names = set()
+    in_components = False
+    with open(def_file) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("- "):
+                names.add(line.split()[1])
+    if not names:
+        raise SystemExit(f"eco_picture: no component read from {def_file}")
+    return names
+
+
+def added_cells(start_def, def_file):
+    """Gates and flops of the DEF that the start DEF lacks, fillers aside."""
+    start = names_of(start_def)
+    gates, flops = set(), set()
+    in_components = False
+    with open(def_file) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("- "):
+                name, master = line.split()[1:3]
+                if name in start or master.startswith("FILLER"):
+                    continue
+                (flops if master.startswith("SDF") else gates).add(name)
+    if not gates and not flops:
+        raise SystemExit(f"eco_picture: {def_file} adds no cell to {start_def}")
+    return gates, flops
+
+
 def components(def_file, area):
     """(name, master, x, y, orientation) of each placed component in the area."""
     units = None
@@ -71,7 +112,10 @@ def components(def_file, area):
 def main():
     area = [float(v) for v in os.environ["AREA"].split()]
     sizes = masters(os.environ["LEFS"].split())
-    gates, flops = new_cells(os.environ["CONES"])
+    if os.environ.get("START_DEF"):
+        gates, flops = added_cells(os.environ["START_DEF"], os.environ["DEF"])
+    else:
+        gates, flops = new_cells(os.environ["CONES"])
     placed = components(os.environ["DEF"], area)
 
     layout = pya.Layout()
@@ -88,7 +132,11 @@ def main():
         kind = "flop" if name in flops else "new" if name in gates else "cell"
         count[kind] += 1
         top.shapes(kinds[kind]).insert(pya.DBox(x, y, x + width, y + height))
-    if count["new"] != len(gates) or count["flop"] != len(flops):
+    if os.environ.get("START_DEF"):
+        # An ECO whose cells lie in several places is drawn one area at a time.
+        if count["new"] + count["flop"] == 0:
+            raise SystemExit(f"eco_picture: none of the {len(gates)} new gates and {len(flops)} new flops in the area")
+    elif count["new"] != len(gates) or count["flop"] != len(flops):
         raise SystemExit(f"eco_picture: found {count['new']} of {len(gates)} gates and "
                          f"{count['flop']} of {len(flops)} flops in the area")
 
@@ -110,7 +158,8 @@ def main():
     view.max_hier()
     view.zoom_box(pya.DBox(*area))
     view.save_image(os.environ["PICTURE"], 520, int(520 * (area[3] - area[1]) / (area[2] - area[0])))
-    print(f"eco_picture: {count['cell']} cells, {count['new']} new gates, {count['flop']} new flops "
+    print(f"eco_picture: {count['cell']} cells, {count['new']} of {len(gates)} new gates, "
+          f"{count['flop']} of {len(flops)} new flops "
           f"in {area}, written to {os.environ['PICTURE']}")
 
 
