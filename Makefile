@@ -253,18 +253,18 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 handoff_sdc_case_dir := $(BUILD)/handoff_sdc_case
 
-# Release 1.1 hands off the slice as built and the ECO's top.
-HANDOFF_RELEASE := 1.1
+# Release 1.2 hands off the slice as built and release 1.2's top.
+HANDOFF_RELEASE := 1.2
 handoff_build_decoder_slice := $(BUILD)/decoder_slice
 handoff_stage_decoder_slice := 8_finish
 handoff_views_decoder_slice := $(BUILD)/decoder_slice/views
 handoff_gds_decoder_slice := $(BUILD)/decoder_slice/decoder_slice.gds
 handoff_origin_decoder_slice := layout stage finish (flow/common/finish.tcl)
-handoff_build_vouvray_fec := $(ECO_BUILD)
+handoff_build_vouvray_fec := $(REL12_BUILD)
 handoff_stage_vouvray_fec := 9_eco
-handoff_views_vouvray_fec := $(ECO_BUILD)/views
-handoff_gds_vouvray_fec := $(ECO_BUILD)/vouvray_fec.gds
-handoff_origin_vouvray_fec := layout ECO (flow/vouvray_fec/eco.tcl) on release 1.0's finished top
+handoff_views_vouvray_fec := $(REL12_BUILD)/views
+handoff_gds_vouvray_fec := $(REL12_BUILD)/vouvray_fec.gds
+handoff_origin_vouvray_fec := layout ECO (flow/vouvray_fec/eco.tcl) on release 1.1's top
 
 # STANDALONE SDC
 # The timer writes each mode's constraints at each corner from the routed
@@ -325,20 +325,20 @@ gather = cp $(2) $(HANDOFF_DIR)/$(1)/$(3) && echo '$(1)/$(3)|$(subst ','\'',$(4)
 $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
 
 # The views of each level come from its finished layout; the top's are
-# written from the ECO's database (ECO VIEWS).
+# written from release 1.2's ECO database (RELEASE 1.2 VIEWS).
 .PHONY: decoder_slice-handoff-views vouvray_fec-handoff-views
 decoder_slice-handoff-views: decoder_slice-views decoder_slice-gds
 	$(if $(filter finish,$(decoder_slice_view_stage)),,$(error the views of decoder_slice come from $(decoder_slice_view_stage), not from the finished layout))
 
-vouvray_fec-handoff-views: vouvray_fec_eco-views vouvray_fec_eco-gds
+vouvray_fec-handoff-views: vouvray_fec_1_2-views vouvray_fec_1_2-gds
 
 # The reading check is shown to fail on its bad inputs before the manifest
 # is written.
 .PHONY: handoff
 handoff: decoder_slice-handoff vouvray_fec-handoff handoff-sdc-case
-	$(MAKE) --no-print-directory flat-clocks $(ECO_FLAT)
-	@$(call gather,vouvray_fec,$(BUILD)/flat_eco/clock_report.txt,clock_report_slow.txt,rule flat-clocks (scripts/flat/clocks.tcl) on the ECO's top$(comma) slow corner$(comma) limits judged)
-	@$(call gather,vouvray_fec,$(BUILD)/flat_eco/clock_report_fast.txt,clock_report_fast.txt,rule flat-clocks (scripts/flat/clocks.tcl) on the ECO's top$(comma) fast corner$(comma) figures only)
+	$(MAKE) --no-print-directory flat-clocks $(REL12_FLAT)
+	@$(call gather,vouvray_fec,$(BUILD)/flat_1_2/clock_report.txt,clock_report_slow.txt,rule flat-clocks (scripts/flat/clocks.tcl) on release 1.2's top$(comma) slow corner$(comma) limits judged)
+	@$(call gather,vouvray_fec,$(BUILD)/flat_1_2/clock_report_fast.txt,clock_report_fast.txt,rule flat-clocks (scripts/flat/clocks.tcl) on release 1.2's top$(comma) fast corner$(comma) figures only)
 	@$(MAKE) --no-print-directory handoff-manifest
 
 # MANIFEST
@@ -353,7 +353,7 @@ handoff-manifest:
 	{ echo "Hand-off of vouvray_fec release $(HANDOFF_RELEASE) from commit $$commit$$( [ $$changed -eq 0 ] || echo ", with $$changed files changed or added in the checkout")"; \
 	  echo "Written by make handoff on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "Layout of decoder_slice: finish stamp $$(sha256sum $(BUILD)/decoder_slice/stamps/finish | cut -d' ' -f1)"; \
-	  echo "Layout of vouvray_fec: ECO stamp $$(sha256sum $(ECO_BUILD)/stamps/eco | cut -d' ' -f1), on release 1.0's finish stamp $$(sha256sum $(BUILD)/vouvray_fec/stamps/finish | cut -d' ' -f1)"; \
+	  echo "Layout of vouvray_fec: release 1.2 ECO stamp $$(sha256sum $(REL12_BUILD)/stamps/eco | cut -d' ' -f1), on release 1.1's ECO stamp $$(sha256sum $(ECO_BUILD)/stamps/eco | cut -d' ' -f1), on release 1.0's finish stamp $$(sha256sum $(BUILD)/vouvray_fec/stamps/finish | cut -d' ' -f1)"; \
 	  echo "Against release 1.0 ($(release_1_0_manifest)): same, changed or new"; \
 	  echo; \
 	  printf '%-44s %12s  %-64s  %-7s  %s\n' file bytes sha256 "1.0" origin; \
@@ -403,13 +403,17 @@ signoff-early-decoder_slice: $(BUILD)/decoder_slice/5_place.odb
 signoff-early-vouvray_fec: $(BUILD)/vouvray_fec/1_synth.v
 	signoff run signoff/vouvray_fec.toml --early $(BUILD)/vouvray_fec/1_synth.v
 
-.PHONY: signoff-design-decoder_slice signoff-design-vouvray_fec signoff-design-vouvray_fec_eco
+.PHONY: signoff-design-decoder_slice signoff-design-vouvray_fec signoff-design-vouvray_fec_eco signoff-design-vouvray_fec_1_2
 signoff-design-decoder_slice signoff-design-vouvray_fec: signoff-design-%:
 	signoff run signoff/$*.toml --only lock,design,bench
 
 # The ECO's configuration judges the patched copy.
 signoff-design-vouvray_fec_eco: eco-sources
 	signoff run signoff/vouvray_fec_eco.toml --only lock,design,bench --out $(BUILD)/signoff/vouvray_fec_eco.design
+
+# Release 1.2's configuration judges its patched copy.
+signoff-design-vouvray_fec_1_2: rel12-sources
+	signoff run signoff/vouvray_fec_1_2.toml --only lock,design,bench --out $(BUILD)/signoff/vouvray_fec_1_2.design
 
 # Coverage of each level's RTL over every run of the top's bench, judged
 # from RTL freeze on.
@@ -937,7 +941,7 @@ $(REL12_BUILD)/stamps/eco: $(ECO_BUILD)/9_eco.odb $(REL12_BUILD)/eco_cones.tcl F
 $(REL12_BUILD)/9_eco.odb: private THREADS := $(ROUTE_THREADS)
 $(REL12_BUILD)/9_eco.odb: $(REL12_BUILD)/stamps/eco
 	@mkdir -p $(REL12_BUILD)/logs
-	$(router_env_vouvray_fec) FLOW_BUILD=$(REL12_BUILD) ECO_START=$(ECO_BUILD)/9_eco.odb ECO_PREFIX=eco12 \
+	$(router_env_vouvray_fec) FLOW_BUILD=$(REL12_BUILD) ECO_START=$(ECO_BUILD)/9_eco.odb ECO_PREFIX=eco12 ECO_REPAIR=1 \
 		ECO_CONES=$(REL12_BUILD)/eco_cones.tcl $(call router,vouvray_fec,flow/vouvray_fec/eco.tcl,$(REL12_BUILD)/logs/eco.log)
 	@grep -v '^  swept' $(REL12_BUILD)/reports/eco.txt
 
@@ -953,6 +957,16 @@ $(REL12_BUILD)/vouvray_fec.gds: $(REL12_BUILD)/9_eco.odb $(BUILD)/decoder_slice/
 
 .PHONY: vouvray_fec_1_2-gds
 vouvray_fec_1_2-gds: $(REL12_BUILD)/vouvray_fec.gds
+
+# Pictures of release 1.2's two ECO areas for the documents, the transmit
+# core's position_data cone and the receive word position's cone: the cells
+# as outlines and the cells that release 1.1's layout lacks in red.
+.PHONY: vouvray_fec_1_2-picture
+vouvray_fec_1_2-picture: $(REL12_BUILD)/9_eco.odb
+	LEFS='$(call kit,$$kit_cell_lefs)' DEF=$(REL12_BUILD)/9_eco.def START_DEF=$(ECO_BUILD)/9_eco.def \
+		AREA='360 84 404 136' PICTURE=doc/images/vouvray_fec_1_2_tx.png klayout -zz -r flow/vouvray_fec/eco_picture.py
+	LEFS='$(call kit,$$kit_cell_lefs)' DEF=$(REL12_BUILD)/9_eco.def START_DEF=$(ECO_BUILD)/9_eco.def \
+		AREA='112 140 156 244' PICTURE=doc/images/vouvray_fec_1_2_rx.png klayout -zz -r flow/vouvray_fec/eco_picture.py
 
 # ECO VIEWS
 # The top's abstract and timing views of release 1.1, from the ECO's
@@ -1070,17 +1084,7 @@ release_1_0_files := decoder_slice/decoder_slice.def:$(BUILD)/decoder_slice/8_fi
 	vouvray_fec/vouvray_fec.gds:$(BUILD)/vouvray_fec/vouvray_fec.gds
 
 # $(1) manifest
-define check_release_1_0
-	status=0; for pair in $(release_1_0_files); do \
-		name=$${pair%%:*}; file=$${pair#*:}; \
-		expected=$$(awk -v name=$$name '$$1 == name {print $$3}' $(1)); \
-		[ -n "$$expected" ] || { echo "FAIL $$name not in $(1)"; status=1; continue; }; \
-		[ -f $$file ] || { echo "FAIL $$file is missing"; status=1; continue; }; \
-		actual=$$(sha256sum $$file | cut -d' ' -f1); \
-		if [ "$$actual" = "$$expected" ]; then echo "PASS $$name $$actual"; \
-		else echo "FAIL $$name $$actual, release 1.0 has $$expected"; status=1; fi; \
-	done; [ $$status -eq 0 ]
-endef
+check_release_1_0 = $(call check_release,$(1),$(release_1_0_files),1.0)
 
 .PHONY: check-release-1.0 check-release-1.0-case
 check-release-1.0: $(BUILD)/decoder_slice/decoder_slice.gds $(BUILD)/vouvray_fec/vouvray_fec.gds
@@ -1094,14 +1098,120 @@ check-release-1.0-case: $(BUILD)/decoder_slice/decoder_slice.gds $(BUILD)/vouvra
 		grep -E '^(PASS|FAIL)' $(BUILD)/release_case/check.log; \
 		[ "$$(grep -c '^FAIL' $(BUILD)/release_case/check.log)" -eq 1 ] && grep -q '^FAIL vouvray_fec/vouvray_fec.gds ' $(BUILD)/release_case/check.log
 
+# RELEASE 1.2 VIEWS
+# The top's abstract and timing views of release 1.2, from its ECO's
+# database, each corner's Liberty in a session of its own.
+rel12_view_dir := $(REL12_BUILD)/views
+rel12_view_env = $(router_env_vouvray_fec) FLOW_BUILD=$(REL12_BUILD) FLOW_SDC=$(rel12_view_dir)/vouvray_fec.views.sdc \
+	VIEW_DIR=$(rel12_view_dir) VIEW_STAGE=9_eco CLOCK_TREE_BUILT=1
+
+$(rel12_view_dir)/vouvray_fec.views.sdc: $(REL12_BUILD)/9_eco.odb $(vouvray_fec_sdc)
+	@mkdir -p $(rel12_view_dir)
+	grep -v '^ *set_driving_cell' $(vouvray_fec_sdc) > $@
+
+$(rel12_view_dir)/vouvray_fec.lef: $(rel12_view_dir)/vouvray_fec.views.sdc flow/vouvray_fec/abstract.tcl
+	$(rel12_view_env) $(call router,vouvray_fec,flow/vouvray_fec/abstract.tcl,$(REL12_BUILD)/logs/views_lef.log)
+
+$(rel12_view_dir)/vouvray_fec_%.lib: $(rel12_view_dir)/vouvray_fec.views.sdc flow/common/timing_model.tcl
+	$(rel12_view_env) FLOW_CORNERS=$* $(call router,vouvray_fec,flow/common/timing_model.tcl,$(REL12_BUILD)/logs/views_$*.log)
+
+.PHONY: vouvray_fec_1_2-views
+vouvray_fec_1_2-views: $(rel12_view_dir)/vouvray_fec.lef $(foreach corner,$(VIEW_CORNERS),$(rel12_view_dir)/vouvray_fec_$(corner).lib)
+
+# RELEASE 1.2 CHECKS
+# The project's own checks on release 1.2's top, as on release 1.1's: flat
+# timing, the clock report, the slice_enable budget, the ports and the SLVT
+# share with their failing cases, the scan shift through every chain, the
+# four-state reset check on the patched RTL and the netlists, and the
+# utilization.
+REL12_FLAT := FLAT_TOP=$(REL12_BUILD) FLAT_STAGE=9_eco FLAT_DIR=$(BUILD)/flat_1_2
+
+.PHONY: flat-1_2 flat-cases-1_2
+flat-1_2: $(REL12_BUILD)/9_eco.odb
+	$(MAKE) --no-print-directory flat $(REL12_FLAT)
+
+flat-cases-1_2: $(REL12_BUILD)/9_eco.odb
+	$(MAKE) --no-print-directory flat-cases $(REL12_FLAT)
+
+.PHONY: scan-shift-vouvray_fec_1_2
+scan-shift-vouvray_fec_1_2: private THREADS := $(SCAN_SHIFT_THREADS)
+scan-shift-vouvray_fec_1_2: $(REL12_BUILD)/9_eco.odb $(BUILD)/decoder_slice/8_finish.odb
+	SIMULATOR='$(SIMULATE_XCHECK)' tests/scan_shift/run.sh vouvray_fec $(SCAN_SHIFT_OUT)/vouvray_fec_1_2 \
+		$(REL12_BUILD)/9_eco.v $(BUILD)/decoder_slice/8_finish.v
+
+.PHONY: reset-xcheck-1_2
+reset-xcheck-1_2: $(REL12_BUILD)/9_eco.odb $(BUILD)/decoder_slice/8_finish.odb
+	RTL_DIR=$(REL12_SOURCES)/rtl OUT_DIR=$(BUILD)/reset_xcheck_1_2 SIMULATOR='$(SIMULATE_XCHECK)' \
+		tests/reset_xcheck/run.sh $(REL12_BUILD)/9_eco.v $(BUILD)/decoder_slice/8_finish.v
+
+.PHONY: check-utilization-vouvray_fec_1_2
+check-utilization-vouvray_fec_1_2: $(REL12_BUILD)/9_eco.odb
+	DEF=$(REL12_BUILD)/9_eco.def MACRO_LEFS='$(vouvray_fec_macro_lefs)' \
+		openroad -no_splash -threads $(THREADS) -exit scripts/utilization_top.tcl > $(REL12_BUILD)/reports/utilization_top.txt 2>&1; \
+		status=$$?; sed -n '/^figure/,$$p' $(REL12_BUILD)/reports/utilization_top.txt; [ $$status -eq 0 ]
+
+# RELEASE 1.2 BENCH ON RELEASE 1.1
+# Release 1.2's testbench against release 1.1's RTL: each new run must end
+# in BENCH FAIL, and on the checks of its defect.
+REL12_CASE := $(BUILD)/eco_1_2/case
+rel12_case_files = $(patsubst $(REL12_SOURCES)/rtl/%,$(ECO_SOURCES)/rtl/%,$(call json,$(rel12_design),["files"]) \
+	$(call json,$(rel12_design),["bench"]["files"])) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rel12_case_runs := tx_framing rx_clock_gap
+rel12_case_check_tx_framing := tx_framing: parity of triplet 0 computed over A1 and A2 as on the line
+rel12_case_check_rx_clock_gap := rx_clock_gap, gap in triplet 0: triplets 1 and 2 of frame [0-9]* corrected
+
+.PHONY: rel12-bench-case
+rel12-bench-case: $(ECO_SOURCES)/applied $(REL12_SOURCES)/applied
+	@rm -rf $(REL12_CASE) && mkdir -p $(REL12_CASE); status=0; \
+	for run in $(rel12_case_runs); do \
+		log=$(REL12_CASE)/$$run.log; \
+		$(call simulate,$(rel12_case_files),vouvray_fec_tb,+test=$$run +period_ns=1.0) > $$log 2>&1; \
+		last=$$(grep '^BENCH ' $$log | tail -1); grep -E '^CHECK .*: FAIL$$' $$log; \
+		case $$run in tx_framing) check='$(rel12_case_check_tx_framing)';; rx_clock_gap) check='$(rel12_case_check_rx_clock_gap)';; esac; \
+		if [ "$$last" = "BENCH FAIL" ] && grep -q "^CHECK $$check.*: FAIL$$" $$log; then echo "PASS $$run fails on release 1.1's RTL, at '$$check'"; \
+		else echo "FAIL $$run on release 1.1's RTL ended with '$$last', without a failed '$$check' ($$log)"; status=1; fi; \
+	done; [ $$status -eq 0 ]
+
+# RELEASE 1.1 REBUILT
+# Release 1.2 starts from release 1.1's ECO layout, which must be rebuilt
+# byte for byte: its DEF and merged GDS by their SHA-256, against
+# runs/release_1_1_manifest.txt. The case changes one checksum of a copy.
+release_1_1_manifest := runs/release_1_1_manifest.txt
+release_1_1_files := vouvray_fec/vouvray_fec.def:$(ECO_BUILD)/9_eco.def vouvray_fec/vouvray_fec.gds:$(ECO_BUILD)/vouvray_fec.gds
+
+# $(1) manifest, $(2) name:file pairs, $(3) release
+define check_release
+	status=0; for pair in $(2); do \
+		name=$${pair%%:*}; file=$${pair#*:}; \
+		expected=$$(awk -v name=$$name '$$1 == name {print $$3}' $(1)); \
+		[ -n "$$expected" ] || { echo "FAIL $$name not in $(1)"; status=1; continue; }; \
+		[ -f $$file ] || { echo "FAIL $$file is missing"; status=1; continue; }; \
+		actual=$$(sha256sum $$file | cut -d' ' -f1); \
+		if [ "$$actual" = "$$expected" ]; then echo "PASS $$name $$actual"; \
+		else echo "FAIL $$name $$actual, release $(3) has $$expected"; status=1; fi; \
+	done; [ $$status -eq 0 ]
+endef
+
+.PHONY: check-release-1.1 check-release-1.1-case
+check-release-1.1: $(ECO_BUILD)/vouvray_fec.gds
+	@$(call check_release,$(release_1_1_manifest),$(release_1_1_files),1.1)
+
+check-release-1.1-case: $(ECO_BUILD)/vouvray_fec.gds
+	@mkdir -p $(BUILD)/release_case
+	awk '$$1 == "vouvray_fec/vouvray_fec.def" { $$3 = (substr($$3, 1, 1) == "0" ? "1" : "0") substr($$3, 2) } { print }' \
+		$(release_1_1_manifest) > $(BUILD)/release_case/manifest_1_1.txt
+	@! ( $(call check_release,$(BUILD)/release_case/manifest_1_1.txt,$(release_1_1_files),1.1) ) > $(BUILD)/release_case/check_1_1.log; \
+		grep -E '^(PASS|FAIL)' $(BUILD)/release_case/check_1_1.log; \
+		[ "$$(grep -c '^FAIL' $(BUILD)/release_case/check_1_1.log)" -eq 1 ] && grep -q '^FAIL vouvray_fec/vouvray_fec.def ' $(BUILD)/release_case/check_1_1.log
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each level and
 # the project's own checks. Each step is a make call of its own, so the top
 # takes the slice's views from its finished layout. Every step runs, whatever
 # failed before it, and the closing line counts them.
-# Release 1.0's top is rebuilt and held to its hand-off by checksum, so
-# its sign-off stands; the whole sign-off and the project's checks run on
-# the slice and on the ECO's top of release 1.1.
+# Release 1.0's top and release 1.1's ECO on it are rebuilt and held to
+# their releases by checksum, so their sign-offs stand; the whole sign-off
+# and the project's checks run on the slice and on release 1.2's top.
 SIGNOFF_STEPS := \
 	decoder_slice-gds \
 	decoder_slice-views \
@@ -1109,20 +1219,24 @@ SIGNOFF_STEPS := \
 	check-release-1.0 \
 	check-release-1.0-case \
 	vouvray_fec_eco-gds \
+	check-release-1.1 \
+	check-release-1.1-case \
+	vouvray_fec_1_2-gds \
 	signoff-run-decoder_slice \
-	signoff-run-vouvray_fec_eco \
-	flat-eco \
-	flat-cases-eco \
+	signoff-run-vouvray_fec_1_2 \
+	flat-1_2 \
+	flat-cases-1_2 \
 	scan-shift-decoder_slice \
-	scan-shift-vouvray_fec_eco \
+	scan-shift-vouvray_fec_1_2 \
 	scan-shift-case \
-	reset-xcheck-eco \
+	reset-xcheck-1_2 \
 	reset-xcheck-case \
 	eco-bench-case \
 	eco-fault-cases \
+	rel12-bench-case \
 	check-floorplan-decoder_slice \
 	check-floorplan-case \
-	check-utilization-vouvray_fec_eco \
+	check-utilization-vouvray_fec_1_2 \
 	check-utilization-case \
 	check-start-utilization-decoder_slice \
 	check-start-utilization-vouvray_fec \
@@ -1131,8 +1245,8 @@ SIGNOFF_STEPS := \
 	handoff
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the run.
-.PHONY: signoff-run-decoder_slice signoff-run-vouvray_fec signoff-run-vouvray_fec_eco
-signoff-run-decoder_slice signoff-run-vouvray_fec signoff-run-vouvray_fec_eco: signoff-run-%:
+.PHONY: signoff-run-decoder_slice signoff-run-vouvray_fec signoff-run-vouvray_fec_eco signoff-run-vouvray_fec_1_2
+signoff-run-decoder_slice signoff-run-vouvray_fec signoff-run-vouvray_fec_eco signoff-run-vouvray_fec_1_2: signoff-run-%:
 	signoff run signoff/$*.toml -j $(MUTANT_CORES) $(SIGNOFF_RECORD)
 
 # The recorded layouts were built at eight threads, and a run repeats exactly
@@ -1170,9 +1284,10 @@ TEST_STEPS := \
 	merge-gds-case \
 	bench-golden \
 	bench-golden-case \
-	signoff-design-vouvray_fec_eco \
+	signoff-design-vouvray_fec_1_2 \
 	eco-bench-case \
-	eco-fault-cases
+	eco-fault-cases \
+	rel12-bench-case
 
 # Steps run side by side, each started in the order above once its group is
 # idle and its cores are free. Steps that write folders of their own and

@@ -132,7 +132,9 @@
       "+test=line_checks",
       "+test=backpressure",
       "+test=registers",
-      "+test=frame_regained"
+      "+test=frame_regained",
+      "+test=tx_framing",
+      "+test=rx_clock_gap"
     ]
   },
   "spec": "doc/plan.rst",
