@@ -56,16 +56,24 @@ space := $(empty) $(empty)
 comma := ,
 
 # NETLIST CHANGES
-# The released netlist against a changed one, registers paired by name or
-# behaviour. The report lists every compare point that differs, with no
-# cap on their number; a change that leaves the netlists equal is an error. $(1) folder of the job, a real
-# path, with the inputs in in/; $(2) top; $(3) Liberty files
+# Every compare point where the released netlist and a changed one differ,
+# registers paired by name
+# (synthesis keeps their names) and one sweep over every point. In mode
+# settled the checker stopped at the first difference that reached a RAM
+# pin and left points undecided, 1,477 on one run of release 1.1's pair and
+# 0 on another, and 31,482 on release 1.2's, among them the two ID bits of
+# reg_rdata. The sweep decides every point and ends with exit 2: points-left
+# where registers differ, unmatched-registers where new registers have no
+# partner (their readers are listed as not compared in full). Equal netlists
+# are an error. $(1) folder of the job, a real path, with the inputs in in/;
+# $(2) top; $(3) Liberty files
 define netlist_changes
 	{ echo "input_paths: ['in/released.v', 'in/changed.v']"; \
 	  echo "verilog_design1_top: '$(2)'"; \
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(abspath $(lib))'))]"; \
-	  echo "mode: settled"; \
+	  echo "registers: paired"; \
+	  echo "search: points"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1200"; \
@@ -74,5 +82,5 @@ define netlist_changes
 	  echo "log_file: changes.log"; \
 	} > $(1)/job.yaml
 	cd $(1) && eqcheck --config job.yaml > run.log 2>&1; \
-		status=$$?; tail -12 run.log; [ $$status -eq 1 ]
+		status=$$?; tail -12 run.log; [ $$status -eq 2 ] && grep -q -E 'INCONCLUSIVE \(exit 2\): (points-left|unmatched-registers) ' run.log
 endef
