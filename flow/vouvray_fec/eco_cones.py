@@ -115,7 +115,14 @@ def main():
     if removed_registers:
         sys.exit(f"registers removed by the change are not handled: {removed_registers[:5]}")
 
+    # Every compare point must be decided: an undecided register may differ,
+    # and its cone would then be missing from the ECO.
     report = json.load(open(arguments.equivalence))
+    diagnosis = report.get("diagnosis")
+    if diagnosis is None or "failing" not in diagnosis:
+        sys.exit(f"{arguments.equivalence} lists no differing points")
+    if diagnosis.get("undecided", 0) != 0:
+        sys.exit(f"{arguments.equivalence}: {diagnosis['undecided']} compare points undecided")
     different = set()
     for point in report.get("diagnosis", {}).get("failing", []):
         name, _, pin = point["candidate"].rpartition(":")
