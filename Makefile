@@ -958,15 +958,16 @@ $(REL12_BUILD)/vouvray_fec.gds: $(REL12_BUILD)/9_eco.odb $(BUILD)/decoder_slice/
 .PHONY: vouvray_fec_1_2-gds
 vouvray_fec_1_2-gds: $(REL12_BUILD)/vouvray_fec.gds
 
-# Pictures of release 1.2's two ECO areas for the documents, the transmit
-# core's position_data cone and the receive word position's cone: the cells
-# as outlines and the cells that release 1.1's layout lacks in red.
+# Pictures of release 1.2's two ECO areas for the documents: the transmit
+# core's position_data cone, and the register block's reg_rdata cone with
+# the receive word position's above it. The cells are outlines, and those
+# that release 1.1's layout lacks are red.
 .PHONY: vouvray_fec_1_2-picture
 vouvray_fec_1_2-picture: $(REL12_BUILD)/9_eco.odb
 	LEFS='$(call kit,$$kit_cell_lefs)' DEF=$(REL12_BUILD)/9_eco.def START_DEF=$(ECO_BUILD)/9_eco.def \
 		AREA='360 84 404 136' PICTURE=doc/images/vouvray_fec_1_2_tx.png klayout -zz -r flow/vouvray_fec/eco_picture.py
 	LEFS='$(call kit,$$kit_cell_lefs)' DEF=$(REL12_BUILD)/9_eco.def START_DEF=$(ECO_BUILD)/9_eco.def \
-		AREA='112 140 156 244' PICTURE=doc/images/vouvray_fec_1_2_rx.png klayout -zz -r flow/vouvray_fec/eco_picture.py
+		AREA='110 0 150 244' PICTURE=doc/images/vouvray_fec_1_2_reg_rx.png klayout -zz -r flow/vouvray_fec/eco_picture.py
 
 # ECO VIEWS
 # The top's abstract and timing views of release 1.1, from the ECO's

@@ -21,33 +21,41 @@ start = "build/vouvray_fec_eco/9_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 except = [
-    "_55767_", "_55768_", "_55769_", "_55770_", "_55771_", "_55772_", "_55773_", "_55774_", "_55775_", "_55776_", "_55777_", "_55778_", "_55779_",
-    "_55780_", "_55781_", "_55782_", "_55783_", "_55784_", "_55785_", "_55786_", "_55787_", "_55788_", "_55789_", "_55790_", "_55791_", "_55792_",
-    "_55793_", "_55794_", "_55795_", "_55796_", "_55797_", "_55798_", "_68802_", "_69021_", "_69022_", "_69023_",
+    "eco_cell_38", "eco_cell_43", "eco_cell_44", "eco_cell_45", "eco_cell_46", "eco_cell_47", "eco_cell_58", "eco_cell_67", "eco_cell_72",
+    "eco_cell_77", "eco_cell_78", "eco_cell_79", "eco_cell_83", "eco_cell_84", "eco_cell_85", "eco_cell_86", "eco_cell_87", "eco_cell_88",
+    "eco_cell_89", "eco_cell_90", "eco_cell_93", "eco_cell_95", "eco_cell_96", "eco_cell_97", "rebuffer1342", "_43990_", "_43991_", "_43992_",
+    "_44044_", "_44045_", "_44046_", "_44047_", "_44048_", "_44049_", "_44050_", "_44051_", "_44052_", "_44053_", "_44054_", "_55767_", "_55768_",
+    "_55769_", "_55770_", "_55771_", "_55772_", "_55773_", "_55774_", "_55775_", "_55776_", "_55777_", "_55778_", "_55779_", "_55780_", "_55781_",
+    "_55782_", "_55783_", "_55784_", "_55785_", "_55786_", "_55787_", "_55788_", "_55789_", "_55790_", "_55791_", "_55792_", "_55793_", "_55794_",
+    "_55795_", "_55796_", "_55797_", "_55798_", "_68802_", "_69021_", "_69022_", "_69023_",
 ]
-reason = "the 36 gates listed fed only the changed registers' old data inputs, and the ECO removes them (reports/eco.txt of the release 1.2 ECO stage lists them)"
+reason = "the 75 gates listed fed only the changed registers' old data inputs, and the ECO removes them (reports/eco.txt of the release 1.2 ECO stage lists them)"
 
 # ECO TARGETS
-# No start cell moves. The patch adds the 82 gates of the changed
-# registers' cones, sized by repair, and the 7 buffers and 1 gate that
-# repair adds, removes the 36 gates that fed only their old data inputs,
-# and routes again the nets whose pins changed and the neighbours that the
-# router moved aside.
+# No start cell moves or changes size. The patch adds the 157 gates of the
+# changed registers' cones, sized by repair, and the 21 cells that repair
+# adds (20 buffers and inverters, one rebuilt gate), removes the 75 gates
+# that fed only their old data inputs, and routes again the 342 nets whose
+# pins changed and the neighbours that the router moved aside (433 in all).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "cells_added"
-max = 90
+max = 178
 
 [[goal]]
 figure = "cells_removed"
-max = 36
+max = 75
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 433
 
 # MODES
 [[mode]]
