@@ -1152,14 +1152,14 @@ check-utilization-vouvray_fec_1_2: $(REL12_BUILD)/9_eco.odb
 		status=$$?; sed -n '/^figure/,$$p' $(REL12_BUILD)/reports/utilization_top.txt; [ $$status -eq 0 ]
 
 # RELEASE 1.2 BENCH ON RELEASE 1.1
-# Release 1.2's testbench against release 1.1's RTL: each new run must end
-# in BENCH FAIL, and on the checks of its defect.
+# Release 1.2's testbench against release 1.1's RTL: each run that carries
+# a defect's checks must end in BENCH FAIL, and on those checks.
 REL12_CASE := $(BUILD)/eco_1_2/case
 rel12_case_files = $(patsubst $(REL12_SOURCES)/rtl/%,$(ECO_SOURCES)/rtl/%,$(call json,$(rel12_design),["files"]) \
 	$(call json,$(rel12_design),["bench"]["files"])) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-rel12_case_runs := tx_framing rx_clock_gap
-rel12_case_check_tx_framing := tx_framing: parity of triplet 0 computed over A1 and A2 as on the line
-rel12_case_check_rx_clock_gap := rx_clock_gap, gap in triplet 0: triplets 1 and 2 of frame [0-9]* corrected
+rel12_case_runs := fec_transmit fec_random
+rel12_case_check_fec_transmit := tx_framing: parity of triplet 0 computed over A1 and A2 as on the line
+rel12_case_check_fec_random := rx_clock_gap, gap in triplet 0: triplets 1 and 2 of frame [0-9]* corrected
 
 .PHONY: rel12-bench-case
 rel12-bench-case: $(ECO_SOURCES)/applied $(REL12_SOURCES)/applied
@@ -1168,7 +1168,7 @@ rel12-bench-case: $(ECO_SOURCES)/applied $(REL12_SOURCES)/applied
 		log=$(REL12_CASE)/$$run.log; \
 		$(call simulate,$(rel12_case_files),vouvray_fec_tb,+test=$$run +period_ns=1.0) > $$log 2>&1; \
 		last=$$(grep '^BENCH ' $$log | tail -1); grep -E '^CHECK .*: FAIL$$' $$log; \
-		case $$run in tx_framing) check='$(rel12_case_check_tx_framing)';; rx_clock_gap) check='$(rel12_case_check_rx_clock_gap)';; esac; \
+		case $$run in fec_transmit) check='$(rel12_case_check_fec_transmit)';; fec_random) check='$(rel12_case_check_fec_random)';; esac; \
 		if [ "$$last" = "BENCH FAIL" ] && grep -q "^CHECK $$check.*: FAIL$$" $$log; then echo "PASS $$run fails on release 1.1's RTL, at '$$check'"; \
 		else echo "FAIL $$run on release 1.1's RTL ended with '$$last', without a failed '$$check' ($$log)"; status=1; fi; \
 	done; [ $$status -eq 0 ]

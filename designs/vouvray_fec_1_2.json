@@ -132,9 +132,7 @@
       "+test=line_checks",
       "+test=backpressure",
       "+test=registers",
-      "+test=frame_regained",
-      "+test=tx_framing",
-      "+test=rx_clock_gap"
+      "+test=frame_regained"
     ]
   },
   "spec": "doc/plan.rst",
