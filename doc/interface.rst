@@ -122,7 +122,7 @@ Register map
 ===========  =========================  ======  ==============  ============  =========================================
 Address      Name                       Access  Reset           Held in       Fields
 ===========  =========================  ======  ==============  ============  =========================================
-0x0000       ``ID``                     RO      0x5646_0101     constant      see Revisions
+0x0000       ``ID``                     RO      0x5646_0102     constant      see Revisions
 0x0004       ``CONTROL``                RW      0x0000_0000     ``core_clk``  bit 0 ``RX_FEC_ENABLE``, bit 1
                                                                               ``TX_FEC_ENABLE``
 0x0008       ``THRESHOLD``              RW      0x0000_0060     ``core_clk``  bits 7:0, failed codewords allowed per
@@ -162,7 +162,7 @@ Register            Bits   Field                     Access  Reset   Meaning
 ==================  =====  ========================  ======  ======  ==========================================
 ``ID``              31:16  ``DEVICE``                RO      0x5646  block code (ASCII ``VF``)
 ``ID``              15:8   ``MAJOR``                 RO      0x01    major revision
-``ID``              7:0    ``MINOR``                 RO      0x01    minor revision
+``ID``              7:0    ``MINOR``                 RO      0x02    minor revision
 ``CONTROL``         0      ``RX_FEC_ENABLE``         RW      0       receive FEC on
 ``CONTROL``         1      ``TX_FEC_ENABLE``         RW      0       transmit FEC on
 ``THRESHOLD``       7:0    ``THRESHOLD``             RW      96      failed codewords allowed per triplet
@@ -191,11 +191,23 @@ Release   ``ID``           Change
 ========  ===============  ==============================================================
 1.0       0x5646_0100      first release
 1.1       0x5646_0101      ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7, ``FRAME_REGAINED``
+1.2       0x5646_0102      transmit parity of triplet position 0 computed over A1 and A2
+                           as sent; after a stopped ``rx_clk`` the later triplets of the
+                           frame are corrected and counted
 ========  ===============  ==============================================================
 
 In revision 1.0, bit 7 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and
 ignores writes, as every unlisted bit does, and a host must poll
 ``STATUS.RX_IN_FRAME`` to learn that the line is back in frame.
+
+Revisions 1.0 and 1.1 compute the parity of triplet position 0 over the
+bytes that the pointer processor sends at A1 and A2, not over 0xF6 and
+0x28 as sent, so a far end finds every codeword of that position in error
+at two symbols unless the pointer processor itself sends 0xF6 and 0x28
+there. They also stop flagging triplets after a gap of 12 core cycles
+without a word, whatever its cause, until the next frame-start word, so
+after a stopped ``rx_clk`` the rest of that frame is read out uncorrected
+and uncounted.
 
 Settings
 ~~~~~~~~
@@ -409,7 +421,10 @@ last two conditions is suppressed: it is read out uncorrected, raises
 discarded when any word of it, or of the next triplet up to that triplet's
 last parity word, is out of frame, carries a frame start where the core's
 count has none, or follows a gap of 12 core cycles without a word (which
-``rx_reset_n`` causes). A triplet whose first word is out of frame is not
+``rx_reset_n`` or a stopped ``rx_clk`` causes). The core keeps its count of
+words through a gap; at ``rx_reset_n``, whose flush restarts the line's
+count, it drops it and takes a count again at the next frame-start word.
+A triplet whose first word is out of frame is not
 flagged. A discarded triplet loses its flag. It is read out uncorrected,
 raises no event and adds to no counter.
 
@@ -446,7 +461,11 @@ the transmit FIFO 4 core cycles after it moves.
 
 The block writes A1 and A2 (row 0 columns 0 to 383), B1, B2 and, for every
 triplet whose predecessor was computed with FEC on, the parity map
-positions. Every other byte goes to ``tx_data`` as sent, scrambled.
+positions. Every other byte goes to ``tx_data`` as sent, scrambled. Parity
+is computed over each codeword as it goes on the line: A1 and A2 as 0xF6
+and 0x28, whatever the pointer processor sends there, and B1, B2 and the
+parity map positions as zero (Vouvray-FEC specification, section Bytes
+taken as zero).
 ``tx_data`` carries one word every ``tx_clk`` cycle, and a word taken from
 the FIFO at a ``tx_clk`` edge appears at ``tx_data`` 4 edges later.
 
