@@ -39,9 +39,12 @@ vouvray_fec_macro_libs_typical := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib 
 # are brought up to date first.
 $(BUILD)/vouvray_fec/stamps/synth: decoder_slice-views
 
-# Release 1.1's top is release 1.0's with an ECO (see RELEASE 1.1 ECO).
+# Release 1.1's top is release 1.0's with an ECO (see RELEASE 1.1 ECO), and
+# release 1.2's is release 1.1's with another (see RELEASE 1.2 ECO).
 ECO_SOURCES := $(BUILD)/eco/src
 ECO_BUILD := $(BUILD)/vouvray_fec_eco
+REL12_SOURCES := $(BUILD)/eco_1_2/src
+REL12_BUILD := $(BUILD)/vouvray_fec_1_2
 
 # STAGES
 # Each router stage reads the database of the one before and saves its own
@@ -892,8 +895,6 @@ vouvray_fec_eco-picture: $(ECO_BUILD)/9_eco.odb
 # follow release 1.1's on another copy, the registers that change are found
 # against release 1.1's netlist, and the same ECO script edits release
 # 1.1's finished layout. New gates, nets and fillers take the prefix eco12.
-REL12_SOURCES := $(BUILD)/eco_1_2/src
-REL12_BUILD := $(BUILD)/vouvray_fec_1_2
 rel12_design := designs/vouvray_fec_1_2.json
 rel12_patches := $(eco_patches) eco/rtl_1_2.patch eco/tb_1_2.patch
 
