@@ -32,11 +32,11 @@ except = [
 reason = "the 75 gates listed fed only the changed registers' old data inputs, and the ECO removes them (reports/eco.txt of the release 1.2 ECO stage lists them)"
 
 # ECO TARGETS
-# No start cell moves or changes size. The patch adds the 157 gates of the
-# changed registers' cones, sized by repair, and the 21 cells that repair
-# adds (20 buffers and inverters, one rebuilt gate), removes the 75 gates
-# that fed only their old data inputs, and routes again the 342 nets whose
-# pins changed and the neighbours that the router moved aside (433 in all).
+# No start cell moves or changes size. The patch adds the 160 gates of the
+# changed registers' cones, sized by repair, and the 33 cells that repair
+# adds (32 buffers, one rebuilt gate), removes the 75 gates that fed only
+# their old data inputs, and routes again the 357 nets whose pins changed
+# and the neighbours that the router moved aside (451 in all).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -47,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 178
+max = 193
 
 [[goal]]
 figure = "cells_removed"
@@ -55,7 +55,7 @@ max = 75
 
 [[goal]]
 figure = "nets_rerouted"
-max = 433
+max = 451
 
 # MODES
 [[mode]]

@@ -272,30 +272,26 @@ if {!$eco_repair} {
 # placed. The cones come at the sizes that synthesis chose for its own
 # placement, and here they drive wires across a finished layout: release
 # 1.2's position_data cone, one decode gate to 32 registers spread over the
-# transmit core, missed setup by 603 ps at minimum size. Every cell and net
-# of the released layout is held by dont_touch and its placement made firm
-# meanwhile, so that repair changes only the new gates and the nets that
-# they drive, and both are lifted again afterwards. Cells that repair adds join the new cells.
+# transmit core, missed setup by 603 ps at minimum size. Every cell of the
+# released layout, and every net that no new gate touches, is held by
+# dont_touch and every placed cell made firm meanwhile, so that repair
+# changes only the new gates and their nets; both holds are lifted again
+# afterwards. Cells that repair adds join the new cells.
 set repaired {}
 if {$eco_repair} {
     set new_names {}
     foreach inst $new_cells {
         dict set new_names [$inst getName] 1
     }
+    # Every signal net with a pin on a new gate is left free, those that a
+    # released cell drives too: release 1.2's reg_rdata gates took ten more
+    # loads on an address flop's net, whose slew then reached 553 ps.
     set new_nets {}
     foreach inst $new_cells {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                set driver_new 0
-                foreach other [$net getITerms] {
-                    if {[$other isOutputSignal] && [dict exists $new_names [[$other getInst] getName]]} {
-                        set driver_new 1
-                    }
-                }
-                if {$driver_new} {
-                    dict set new_nets [$net getName] 1
-                }
+                dict set new_nets [$net getName] 1
             }
         }
     }
