@@ -11,8 +11,10 @@ interface, section Top-level ports, and the floorplan in Top-level
 floorplan. Figures of the top come from run release-01 (the layout
 top-route-10, release 1.0) and those of the slice from slice-route-07,
 which release-01 rebuilt byte for byte (Runs), unless a section says
-otherwise. Release 1.1 changes the top by an ECO that leaves these figures
-within 0.6 ps and 0.01 mW (section Release 1.1).
+otherwise. Release 1.1 changes the top by an ECO, and release 1.2 by a
+second ECO on release 1.1's top. Release 1.1 leaves these figures within
+0.6 ps and 0.01 mW (section Release 1.1); release 1.2's are in section
+Release 1.2.
 
 Outline and notch
 -----------------
@@ -602,14 +604,15 @@ stamp (whose chain of stage stamps covers every input of the layout), and
 each file's size, SHA-256, whether release 1.0 had the same file, and its
 origin. ``make signoff`` ends with it.
 
-Release 1.1 hands off the slice as release 1.0 did and the top from the
-ECO (``build/vouvray_fec_eco/``): its database, DEF, netlist, SPEF and GDS
+Release 1.2 hands off the slice as release 1.0 did and the top from its
+ECO (``build/vouvray_fec_1_2/``): its database, DEF, netlist, SPEF and GDS
 come from the ECO stage, and its LEF, Liberty views, standalone SDCs and
 clock reports are written from the ECO's database. Release 1.0's manifest
-is kept as ``runs/release_1_0_manifest.txt``, and ``make signoff`` checks
-that the rebuilt release 1.0 layouts still equal it. The top's pins and
+is kept as ``runs/release_1_0_manifest.txt`` and release 1.1's checksums
+as ``runs/release_1_1_manifest.txt``, and ``make signoff`` checks that the
+rebuilt release 1.0 and 1.1 layouts still equal them. The top's pins and
 outline do not change between the releases, and its abstract changes only
-in implant shapes (Release 1.1).
+in implant shapes (Release 1.1, Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -690,4 +693,38 @@ release 1.0's routed top, so for chip integration:
   "Release 1.1: the FRAME_REGAINED ECO on the released top", section Before
   and after, run release-02).
 - Its hand-off manifest names release 1.1 and marks each file as the same
+  as, or changed from, release 1.0's.
+
+Release 1.2
+-----------
+
+Release 1.2 computes the transmit parity of triplet position 0 over A1
+and A2 as they are sent, keeps the receive word count through a stopped
+``rx_clk`` so that the later triplets of the frame are corrected and
+counted, and reads ``ID`` as 0x5646_0102 (Vouvray-FEC interface, sections
+Transmit stream, Receive stream and Revisions). A far end running release
+1.0 or 1.1 finds position 0's codewords from a release 1.2 transmitter
+clean; a release 1.2 receiver facing a release 1.0 or 1.1 transmitter
+sees two symbol errors in every position-0 codeword unless that
+transmitter's pointer processor sends 0xF6 and 0x28 at A1 and A2. It was
+made as an ECO on release 1.1's routed top, so for chip integration:
+
+- Ports, pin shapes and order, outline, notch, keep-outs, supply grid and
+  bumps are those of releases 1.0 and 1.1.
+- Every cell of release 1.1 stays where it was. The ECO adds 193 cells
+  and removes 75 gates, in two places: the transmit core's
+  ``position_data`` cone (x = 371 to 399 um, y = 89 to 131 um), and the
+  register block's ``reg_rdata`` cone with the receive word position's
+  cone (x = 122 to 140 um, y = 5 to 239 um). No flop is added, so the
+  clock trees and scan chains are those of release 1.1.
+- The slice is unchanged, byte for byte.
+- Timing, clocks and utilization are those of release 1.1 on the layout
+  that run release-06 judged (the ECO before its slew repair): flat setup
+  +46.8 ps (SS) and hold +17.5 ps (FF), the clock report unchanged (463.7
+  ps insertion, 73.0 ps skew across the block), 54.5% utilization. The
+  router reads setup +58.7 ps and hold +17.9 ps on the repaired layout
+  too. Release 1.2 has not been signed off yet (run record "Release 1.2:
+  A1/A2 parity and the receive count across a stopped rx_clk", section
+  Whole run).
+- Its hand-off manifest names release 1.2 and marks each file as the same
   as, or changed from, release 1.0's.

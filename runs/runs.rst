@@ -359,3 +359,23 @@ the mutant runs of both levels are recorded in ``vouvray_fec_04_mutants.rst``.
      - 0
      - 6,145.7 slice, 8,217.4 top
      - SIGNOFF PASS on decoder_slice and vouvray_fec_eco; own checks 26 of 26 in one run, four of four ECO fault cases caught; record unchanged, the same ECO DEF and GDS as release-02; see vouvray_fec_13_release_1_1_eco.rst
+   * - top-eco12-01
+     - vouvray_fec_1_2
+     - release 1.2 ECO trials on release 1.1's top
+     - +58.7 (router, after the edit)
+     - 0
+     - +17.9 (router)
+     - 1 edge, free tracks
+     - 0
+     - 8,217.4 (release 1.1) + the ECO's cells
+     - first trial -602.8 ps on the position_data cone; repair with the released cells FIRM and placement from placed neighbours met it; the settled comparison had missed the ID bits; see vouvray_fec_14_release_1_2_eco.rst
+   * - release-06
+     - both
+     - make signoff from a clean checkout of 27f1b71 (releases 1.0 and 1.1 rebuilt, the release 1.2 ECO applied)
+     - +58.7 (router, ECO top); +46.8 (flat, working build)
+     - 0
+     - +17.9 (router, ECO top); +17.5 (flat, FF)
+     - 0
+     - 0
+     - 6,145.7 slice
+     - releases 1.0 and 1.1 byte for byte; SIGNOFF PASS on decoder_slice; vouvray_fec_1_2 failed electrical (70 pins over the slew limit on an address net that repair held), the run still going when recorded; make handoff cannot pass on an unset build folder; see vouvray_fec_14_release_1_2_eco.rst
