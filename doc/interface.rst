@@ -393,12 +393,12 @@ low. ``pp_rx_frame`` is high with word 0 of every frame that the core
 counts. The core takes its frame timing from the receive line's counter,
 in frame or not, so ``pp_rx_frame`` also marks frames received out of
 frame. A triplet start is not queued for read-out while four earlier starts
-are less than one ring delay (24,568 words) old, and a frame that an
-``rx_frame`` reload begins there has no ``pp_rx_frame`` mark. Only reloads
-out of frame can bring starts that close together, and the words are still
-delivered in order. Words arrive at the line rate (one per 3.215 ns), so
-``pp_rx_valid`` is high in about one cycle in three when ``pp_rx_ready`` is
-held high.
+that were queued are less than one ring delay (24,568 words) old, and a
+frame that an ``rx_frame`` reload begins there has no ``pp_rx_frame``
+mark. Only reloads out of frame can bring starts that close together, and
+the words are still delivered in order. Words arrive at the line rate
+(one per 3.215 ns), so ``pp_rx_valid`` is high in about one cycle in three
+when ``pp_rx_ready`` is held high.
 
 Latency. With ``pp_rx_ready`` held high and ``rx_clk`` running, FEC on or
 off, a word moves at ``pp_rx_data`` 24,576.04 to 24,576.35 ``rx_clk``
@@ -632,11 +632,11 @@ A first access after a reset ends:
   is still offered. Words before the first frame-start word are discarded by
   the transmit line.
 - After ``rx_reset_n``: of the words sampled at ``rx_data`` from the first
-  ``rx_clk`` edge after the synchronized release, up to the first four are
-  dropped while the receive FIFO finishes its flush handshake with the core.
-  The fifth is the first that always enters the FIFO, 4 edges after it is
-  sampled, and words enter one per cycle from then on. The dropped words
-  are out of frame, as the line restarts out of frame.
+  ``rx_clk`` edge after the synchronized release, up to the first six are
+  dropped while the receive FIFO finishes its flush handshake with the core,
+  however short the reset. The seventh is the first that always enters the
+  FIFO, 4 edges after it is sampled, and words enter one per cycle from then
+  on. The dropped words are out of frame, as the line restarts out of frame.
 - After ``core_reset_n``: a register read of a core register in the first
   cycle returns the last copy, with ``CORE_STALE`` set if a round was
   answered during the reset. A core reset shorter than a round (40 ns) may
