@@ -28,6 +28,21 @@ vouvray_fec,setup_slack_ns,0.055421
 vouvray_fec,synth_cells,39676
 vouvray_fec,timed_endpoints,62292
 vouvray_fec,wire_length_um,584352
+vouvray_fec_1_2,bench_codeword_cycles,31
+vouvray_fec_1_2,bench_decode_cycles,496
+vouvray_fec_1_2,cell_area_um2,8227.89
+vouvray_fec_1_2,core_area_um2,188940
+vouvray_fec_1_2,die_area_um2,192715
+vouvray_fec_1_2,excepted_endpoints,4452
+vouvray_fec_1_2,exceptions,11
+vouvray_fec_1_2,hold_slack_ns,0.017709
+vouvray_fec_1_2,max_delays_ns,14.215
+vouvray_fec_1_2,period_ns,1
+vouvray_fec_1_2,power_mw,149.343
+vouvray_fec_1_2,setup_slack_ns,0.054701
+vouvray_fec_1_2,synth_cells,39754
+vouvray_fec_1_2,timed_endpoints,62300
+vouvray_fec_1_2,wire_length_um,591419
 vouvray_fec_eco,bench_codeword_cycles,31
 vouvray_fec_eco,bench_decode_cycles,496
 vouvray_fec_eco,cell_area_um2,8217.45
