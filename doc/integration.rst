@@ -718,13 +718,12 @@ made as an ECO on release 1.1's routed top, so for chip integration:
   cone (x = 122 to 140 um, y = 5 to 239 um). No flop is added, so the
   clock trees and scan chains are those of release 1.1.
 - The slice is unchanged, byte for byte.
-- Timing, clocks and utilization are those of release 1.1 on the layout
-  that run release-06 judged (the ECO before its slew repair): flat setup
-  +46.8 ps (SS) and hold +17.5 ps (FF), the clock report unchanged (463.7
-  ps insertion, 73.0 ps skew across the block), 54.5% utilization. The
-  router reads setup +58.7 ps and hold +17.9 ps on the repaired layout
-  too. Release 1.2 has not been signed off yet (run record "Release 1.2:
-  A1/A2 parity and the receive count across a stopped rx_clk", section
-  Whole run).
+- Timing, clocks, power and drop are those of release 1.1 within 0.8 ps
+  and 0.01 mW: setup +54.7 ps and hold +17.7 ps at sign-off, flat +46.6 ps
+  (SS) and +17.5 ps (FF), IR drop 1.38% and 1.40%, 149.3 mW, the clock
+  report unchanged but for 0.1 ps (463.7 ps insertion, 72.9 ps skew across
+  the block), 54.5% utilization (run record "Release 1.2: A1/A2 parity and
+  the receive count across a stopped rx_clk", section Whole run, run
+  release-07).
 - Its hand-off manifest names release 1.2 and marks each file as the same
   as, or changed from, release 1.0's.

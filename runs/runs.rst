@@ -379,3 +379,13 @@ the mutant runs of both levels are recorded in ``vouvray_fec_04_mutants.rst``.
      - 0
      - 6,145.7 slice
      - releases 1.0 and 1.1 byte for byte; SIGNOFF PASS on decoder_slice; vouvray_fec_1_2 failed electrical (70 pins over the slew limit on an address net that repair held), the run still going when recorded; make handoff cannot pass on an unset build folder; see vouvray_fec_14_release_1_2_eco.rst
+   * - release-07
+     - both
+     - make signoff from a clean checkout of 15f1205 (releases 1.0 and 1.1 rebuilt, the release 1.2 ECO applied, the hand-off gathered)
+     - +54.7 (sign-off, ECO top); +46.6 (flat)
+     - 0
+     - +17.7 (sign-off, ECO top); +17.5 (flat, FF)
+     - 0
+     - 0
+     - 6,145.7 slice, 8,227.9 top
+     - releases 1.0 and 1.1 byte for byte; SIGNOFF PASS on decoder_slice (27) and vouvray_fec_1_2 (30); 30 of 30 steps; see vouvray_fec_14_release_1_2_eco.rst

@@ -14,6 +14,9 @@ Runs in this record:
 - release-06: ``make signoff SIGNOFF_RECORD=--record MUTANT_CORES=6`` in a
   fresh clone of commit 27f1b71 beside the locked limits, with an empty
   build folder, at ``THREADS=8``. Its outcome is under Whole run.
+- release-07: the same command in a fresh clone of commit 15f1205 (trial
+  6's ECO, with no pending row), with an empty build folder, at
+  ``THREADS=8``. Its outcome is under Whole run.
 
 The faults
 ----------
@@ -183,18 +186,62 @@ The run was still in the top's sign-off (drc, lvs, routing, ir and the
 checks after them) when this record was written; its remaining steps,
 and the record it renews, are not part of it.
 
+Release-07 ran from 00:17 to 03:33 UTC (11,810 s) and ended ``30 passed,
+0 failed``. It rebuilt the slice, release 1.0's top and release 1.1's top
+to their checksums again, and applied the release 1.2 ECO: DEF SHA-256
+aba3a1ef..., the same as the working build's. Its sign-off runs::
+
+    SIGNOFF PASS decoder_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  electrical   13 of 13 items passed, 4317 s
+            slew/func/SS: 0 pins over; worst rebuffer8266/Y 0.2668 ns (at most 0.32)
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... cell_area_um2=8227.9 ... power_mw=149.34 period_ns=1 setup_slack_ns=0.054701 hold_slack_ns=0.017709 ...
+    SIGNOFF PASS vouvray_fec_1_2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+(``slew/func/SS`` is an item of the top's ``report.json``.) Sign-off's
+goals held the layout to the ECO's counts: 0 cells moved or resized, 193
+added, 75 removed, 451 nets rerouted. IR drop read 1.383% (VDD) and
+1.398% (VSS), against 1.75%. Before it, ``signoff run --only
+slack,electrical`` on the working build (same DEF, with the pending row
+still in place) passed every slew item and failed only on that row, which
+sign-off refuses once nothing fails under it; commit 15f1205 removed it.
+
+The project's steps after the top's sign-off, on release 1.2's layout:
+
+- ``make flat-1_2``: setup +46.6 ps (SS, ``core_clk``, at
+  ``u_rx_core.u_output_fifo.read_pointer[3]``), hold +17.5 ps (FF), in
+  both modes; the slices' ``slice_enable`` at 190.6 ps (FF) and more; the
+  clock report with 463.7 ps insertion, 72.9 ps skew across the block,
+  21.7 ps spread among the nine regional gates.
+- ``make check-utilization-vouvray_fec_1_2``: 54.5%, channels 11.976 and
+  11.964 um.
+- scan shift, reset X check, the bench cases (release 1.1's bench on
+  release 1.0's RTL, release 1.2's on release 1.1's), release 1.1's fault
+  cases and each check's failing case: passed.
+- ``make handoff`` gathered the set with a manifest naming release 1.2
+  (the slice's 15 files the same as release 1.0's, 15 of the top's 17
+  changed). The manifest names commit 37bb5a7: the clone was moved to that
+  commit, which adds only this run's record to ``runs/signoff.csv``, while
+  the run was in its last steps, after the layouts and sign-off runs.
+
+``--record`` added the 15 figures of ``vouvray_fec_1_2`` to
+``runs/signoff.csv`` (commit 37bb5a7) and left the slice's unchanged.
+
 What was not run or not met
 ---------------------------
 
-- The whole sign-off of trial 6's layout, and the release run of release
-  1.2's top. The project's own checks (flat timing and its cases, scan
-  shift, reset X check, utilization, ``make handoff``) ran on trial 5's
-  layout in the working build and passed; they have not run on trial 6's.
+- The release run of release 1.2's top (``signoff run
+  signoff/vouvray_fec_1_2.toml --release``, on release-07's build at commit
+  37bb5a7) had not ended when this record was written.
+- Sign-off's rtl check settled 5 of 45,196 compare points
+  (``u_rx_line.u_b2_check.error_count`` bits) by 20,000 random cycles,
+  not by proof ("not a full proof"); release-06 printed the same note.
 
 - The ``settled`` comparison's undecided points were seen on this machine
   only; why its search ends differently from run to run was not looked
   into.
-- The bench's 12 runs take 114 s, against an aim of 40 s.
+- The bench's 12 runs took 137 s in release-07's sign-off, against an aim
+  of 40 s.
 - The new logic's scan and reset behaviour is covered by the scan shift
   and reset X checks of ``make signoff``; no new flop was added.
 - The interoperation of a release 1.2 receiver with a release 1.0 or 1.1
