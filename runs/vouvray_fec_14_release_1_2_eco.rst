@@ -227,12 +227,23 @@ The project's steps after the top's sign-off, on release 1.2's layout:
 ``--record`` added the 15 figures of ``vouvray_fec_1_2`` to
 ``runs/signoff.csv`` (commit 37bb5a7) and left the slice's unchanged.
 
+Release run
+-----------
+
+``signoff run signoff/vouvray_fec_1_2.toml --release -j 6`` on
+release-07's build, from a checkout of commit 37bb5a7 (which holds
+release-07's record), 03:22 to 05:41 UTC::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vouvray_fec_1_2: 31 passed; not applicable: antenna, rebuilt, faults
+
+It applied the release bars with nothing open and compared the record.
+The slice's release run stands from commit de5c6e6: the slice has not
+changed since, byte for byte.
+
 What was not run or not met
 ---------------------------
 
-- The release run of release 1.2's top (``signoff run
-  signoff/vouvray_fec_1_2.toml --release``, on release-07's build at commit
-  37bb5a7) had not ended when this record was written.
 - Sign-off's rtl check settled 5 of 45,196 compare points
   (``u_rx_line.u_b2_check.error_count`` bits) by 20,000 random cycles,
   not by proof ("not a full proof"); release-06 printed the same note.
